@@ -1,0 +1,231 @@
+Waverly-HSR specification
+=========================
+
+Waverly-HSR regroups ray-tracing hits by shader key, so that each warp sent to the shader engine
+runs one material. Hits enter on four ports at the north edge, are hashed to one of eight bucket
+partitions, collected into 32-hit pages, sorted by hint, and leave as warps on two ports at the
+south edge. The block is built in ASAP7 at 1.0 GHz as two levels: eight copies of one hardened
+partition, ``hsr_partition``, and the top, ``hsr_top``, which holds the ingress, the crossbar, the
+egress arbiter, the register port and test control in a spine between two rows of partitions.
+
+The ports and registers, the reset rules and the figures that the testbench prints are defined in
+the Waverly-HSR interface note. This document gives the structure behind them.
+
+Data flow
+---------
+
+A hit is taken at a hit port into a two-entry skid buffer. The allocator reads the four head hits,
+hashes each key to a partition and grants every head hit whose partition has a credit left, in
+round-robin order of the ports, so that one partition can take all four in a cycle. Granted hits
+go on two broadcast buses, one per half of the spine, as four lanes of valid, partition index and
+record. At each partition a lane selector in the top turns the index into that partition's four
+lane valids.
+
+In the partition, the ingress FIFO takes up to four hits a cycle and gives two a cycle to the
+directory. The directory holds ``BUCKETS`` open buckets, each with its key, its page, its fill
+count, a partial row of up to three entries, and its age. A completed row of four entries goes to
+the row writer, which writes it to the bucket SRAM that the row's parity selects. When a page's
+eighth row, or its last partial row on a close, is in the SRAM, the page enters the page queue.
+
+The page reader takes queued pages in order and reads each two rows a cycle, one from each bucket
+SRAM, so that each cycle gives one run of eight entries. It then returns the page to the free-page
+list. The sorter orders each run by hint. Each sorted run is written to a staging SRAM, runs 0 and
+2 of a page to one SRAM and runs 1 and 3 to the other. The merge reads a page's four runs back
+into run registers and, in a one-cycle loop, picks the lowest hint of the four run heads and
+advances that run, giving one hit a cycle. The egress buffer packs four hits a beat.
+
+The top's warp arbiter pulls beats from the partitions onto the two warp ports. Each partition
+announces its beats ahead, and the arbiter pulls them at one beat per cycle per port. Every
+partition sits the same number of pipeline stages from the centre of the spine, so pulls issued
+in different cycles never meet on a shared bus, and a port can take the next warp, from any
+partition, in the cycle after the last beat of the previous one.
+
+Units
+-----
+
+Top, ``hsr_top``:
+
+=====================  ===============================================================
+unit                   job
+=====================  ===============================================================
+hit ingress            a registered skid buffer of two entries per hit port
+hash                   seeded hash of the key to a partition index
+allocator              grants the head hits for which the partition holds credits
+spine ingress          two broadcast buses, pipelined, with a lane selector per partition
+spine egress           per half and per warp port, one shared beat bus, pipelined
+warp arbiter           keeps each partition's announced beats and pulls them onto ports
+egress skid buffers    one per warp port, deep enough for the pull round trip
+register block         the register port, its crossing to ``clk``, the registers
+reset and test         reset synchronizers, reset tree, reset-done collection, BIST control
+=====================  ===============================================================
+
+Partition, ``hsr_partition``:
+
+=====================  ===============================================================
+unit                   job
+=====================  ===============================================================
+ingress FIFO           32 entries, four writes and two reads per cycle
+directory              ``BUCKETS`` open buckets in flip-flops, two lookups per cycle
+free-page list         64 pages of eight rows
+row writer             writes completed rows to the bucket SRAMs, a short queue per SRAM
+page queue             closed pages, in order, each entered once all its rows are written
+page reader            two rows per cycle, one from each bucket SRAM
+sorter                 eight-input network of 19 compare-exchange elements, depth 6
+staging                two 64 x 256 SRAMs of sorted runs, 32 pages
+merge                  four run registers and a one-cycle pick-and-advance loop
+egress buffer          16 beats, beat announcements, pulls
+memory BIST            a March C- engine for the four SRAMs
+=====================  ===============================================================
+
+Directory rules
+~~~~~~~~~~~~~~~
+
+The directory takes up to two hits a cycle from the FIFO, on lookup lanes A and B, in FIFO order.
+The result must equal two lookups made one after the other.
+
+* Lane B compares its key with lane A's in the same cycle. When they are equal, lane B takes lane
+  A's outcome: the same bucket and the next slot, or the bucket and page that lane A opens.
+* When lane A misses (it opens a bucket, takes the last free bucket, or evicts) and lane B's key
+  differs, lane B is held for the next cycle. Lane B therefore never uses a bucket that lane A has
+  just taken or evicted, and two misses in one cycle never pick the same bucket.
+* When the second hit in a cycle fills a page that lane A's hit has not, the page closes exactly
+  once.
+* A miss with a free bucket opens it and takes a free page. A miss with every bucket open closes
+  the bucket opened longest ago and reopens it for the new key with a new page.
+* With no free page, the directory stalls until one returns. Credits then stop and the hit ports
+  fill.
+
+A page's rows alternate between the two bucket SRAMs by row parity: row ``r`` of page ``P`` is
+word ``4 * P + r / 2`` of SRAM ``r % 2``. A page enters the page queue only when its count of
+written rows shows every row in its SRAM.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Hit taken at port in cycle t0; the budget inside the top and the partition is:
+
+=========================================================  =========
+step                                                       cycle
+=========================================================  =========
+hit in the skid buffer                                     t0 + 1
+allocator grant registered at the centre                   t0 + 2
+two spine stages, hit at the partition's ingress pins      t0 + 4
+partition: ingress register, FIFO, directory               t0 + 8
+page full in the directory (f)                             t0 + 8
+first beat announced at the partition's pins               f + 14
+pull at the partition's pins                               f + 19
+beat at the partition's pins                               f + 21
+two spine stages and the port register                     f + 24
+=========================================================  =========
+
+The page-full to first-beat figure, 24 cycles, holds with the merge loaded from the staging SRAMs.
+If the partition finds it cannot announce within 14 cycles, the merge may load a page straight
+from the sorter when it is idle.
+
+Memories and wrappers
+---------------------
+
+Each partition has four SRAMs behind wrappers, which also hold the BIST multiplexers.
+
+=======================  ====================  ==============  ================
+wrapper                  kit macro             size (um)       per partition
+=======================  ====================  ==============  ================
+``hsr_sram_bucket``      ``fakeram_256x128``   16.72 x 84.0    2
+``hsr_sram_staging``     ``fakeram7_64x256``   33.25 x 46.8    2
+=======================  ====================  ==============  ================
+
+Both macros are single-port: ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and ``rd_out``,
+with read data in the cycle after the access. Both have a typical Liberty view only, so timing
+carries a 10% derate on them and figures that rest on them are estimates. The kit ships no
+simulation model of ``fakeram7_64x256`` and its model of ``fakeram_256x128`` merges a write with
+the old word, so the project has its own models of both in ``rtl/models``.
+
+Wrapper ports, same for both with ``AW`` and ``DW`` of the macro:
+
+==================  =====  ======  ========================================
+port                dir    width   use
+==================  =====  ======  ========================================
+clk                 in     1       clock
+mbist_mode          in     1       1: the BIST inputs drive the macro
+ce                  in     1       functional access
+we                  in     1       functional write
+addr                in     AW      functional address
+wdata               in     DW      functional write data
+bist_ce             in     1       BIST access
+bist_we             in     1       BIST write
+bist_addr           in     AW      BIST address
+bist_wdata          in     DW      BIST write data
+rdata               out    DW      read data, one cycle after the access
+==================  =====  ======  ========================================
+
+Other wrappers: ``hsr_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``) around
+the kit's ICG cell, ``hsr_sync`` (a two-stage synchronizer of one bit, with reset) and
+``hsr_reset_sync`` (asynchronous assert, two-stage release, bypassed in test mode).
+
+Clocks, resets and modes
+------------------------
+
+=========  =========  ==========================  ================================
+clock      port       period                      domain
+=========  =========  ==========================  ================================
+clk        clk        1.0 ns (func, mbist),       everything but the register port
+                      10 ns (scan_shift)
+reg_clk    reg_clk    10 ns, asynchronous         the register port's own side
+=========  =========  ==========================  ================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock in every mode. OCV is 5% early and
+late, 10% on the SRAMs. Skew across the hierarchy, top and partition registers together, is at most
+100 ps.
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins, each through its own
+synchronizer. Every other flip-flop has a synchronous reset, since no ASAP7 scan flip-flop has an
+asynchronous one. The partitions receive a registered copy of the core reset from the top's reset
+tree, and return ``reset_done``. No hit port takes a hit until all eight are set.
+
+Clock gates use the kit's ICG cell behind ``hsr_clock_gate``, with the test enable on
+``test_mode``. They gate every wide register group: partial rows, run registers, the egress buffer
+and the spine stages.
+
+==============  ============  =========  ============  ====================================
+mode            scan_en       test_mode  mbist_mode    clocks
+==============  ============  =========  ============  ====================================
+func            0             0          0             clk 1.0 GHz, reg_clk 100 MHz
+scan_shift      1             1          0             both 100 MHz
+mbist           0             0 or 1     1             clk 1.0 GHz, reg_clk 100 MHz
+==============  ============  =========  ============  ====================================
+
+Sizing
+------
+
+``BUCKETS`` is the module parameter of ``hsr_partition``, planned at 16 and allowed from 12 to 20.
+Its default is the value used, since a hardened block is instantiated without overrides. It is set
+from the placed cell count with repair and hold buffers, to bring the partition nearest 26,000
+cells.
+
+Partition internals
+-------------------
+
+The partition is split into an ingress side, ``hsr_partition`` with the FIFO, directory, free-page
+list, row writer, page queue and page reader, and a sorting side, ``hsr_sort_merge`` with the
+sorter, staging, merge and egress buffer. The two meet at a stream of runs.
+
+==================  =====  ======  ====================================================
+signal              dir    width   use
+==================  =====  ======  ====================================================
+run_valid           out    1       a run is offered (from the page reader)
+run_ready           in     1       the sorting side takes it
+run_entries         out    256     eight entries, entry e in bits 32e+31:32e
+run_index           out    2       run number in its page, 0 to 3
+run_last            out    1       last run of the page
+run_count           out    6       hits in the page, 1 to 32, on every run of it
+run_key             out    16      key of the page
+==================  =====  ======  ====================================================
+
+A page gives ``ceil(run_count / 8)`` runs, in index order and back to back. Entry e of run r is
+valid when ``8 * r + e < run_count``; other entries hold no data and sort last.
+
+``hsr_sort_merge`` receives ``egress_pull`` and ``egress_pull_port`` from the partition's input
+registers, one cycle after the pins, and drives ``egress_avail``, ``egress_avail_last`` and the
+``egress_beat_*`` outputs from its own flip-flops, which are the partition's output registers. It
+owns the two staging SRAM wrappers and brings out their BIST inputs and read data; the ingress side
+does the same for the bucket SRAMs, and ``hsr_partition`` joins both to ``hsr_mbist``.
