@@ -114,8 +114,10 @@ its bucket is taken for another key (eviction), or on a flush command.
 * Eviction. A partition holds ``BUCKETS`` open buckets (16). A hit whose key has no open bucket,
   arriving when every bucket is open, closes the bucket that was opened longest ago and opens it for
   the new key.
-* Flush. A write of 1 to bit 0 of ``FLUSH`` closes every open bucket in every partition after all
-  hits taken before the write's acknowledge have reached their buckets. Hits taken later go into new
+* Flush. A write of 1 to bit 0 of ``FLUSH`` closes every open bucket in every partition, after
+  every hit taken before ``reg_req`` rose for the write has reached its bucket. Such hits therefore
+  leave, in full or short pages, without waiting for the timeout. A hit taken between ``reg_req``
+  rising and ``reg_ack`` rising may fall on either side of the flush. Hits taken later go into new
   pages.
 
 Latency
