@@ -229,3 +229,116 @@ registers, one cycle after the pins, and drives ``egress_avail``, ``egress_avail
 ``egress_beat_*`` outputs from its own flip-flops, which are the partition's output registers. It
 owns the two staging SRAM wrappers and brings out their BIST inputs and read data; the ingress side
 does the same for the bucket SRAMs, and ``hsr_partition`` joins both to ``hsr_mbist``.
+
+Floorplan
+---------
+
+The outline is wide and short, about 4.8 to 1. A spine runs east to west through the middle, with
+four partitions north of it and four south. A hit enters at the centre of the north edge, drops
+through the centre channel to the spine and runs along it, up to half its length, to its partition.
+Its warp runs back along the spine to the centre and leaves through the south row's centre channel.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The macros stay upright. ASAP7 is a FinFET process whose fins and gates run one way over the whole
+die, so a macro may only be placed R0, MX, MY or R180. The bucket SRAMs, 84.0 um tall, therefore
+stand at the west and east ends of the partition with their pins facing inward, and the staging
+SRAMs lie along the outer edge near the middle, pins facing each other, with the merge between them.
+The ingress FIFO, the directory and the egress buffer sit along the spine edge, and the sorter
+between the bucket SRAMs and the spine edge.
+
+==========================================  =======================
+item                                        first figure
+==========================================  =======================
+SRAM area, 2 x 16.72 x 84.0 + 2 x 33.25 x   5,921 um2
+46.8
+standard cells, 26,000 placed               about 5,400 um2
+core at 54% utilization                     about 21,000 um2
+height: 84.0 um SRAM, halo above and below  about 87 um
+width                                       about 243 um
+==========================================  =======================
+
+Utilization is standard cells and taps plus macros over the core, on the routed database, and is
+measured by the project's floorplan check. All partition pins, scan included, lie on the
+spine-facing edge; the outer edge is the die edge, and the abstract blocks M1 to M6 over the
+partition. The clock pin is at the centre of that edge. The north row uses the master as drawn
+(R0), with its pins on its south edge, and the south row is the master mirrored about the x axis
+(MX), so that pins face the spine in both rows.
+
+Spine and channels
+~~~~~~~~~~~~~~~~~~
+
+The spine carries in each half a broadcast bus of 208 wires (four lanes of valid, index and
+record), two beat buses of about 150 wires, and about 60 wires of credits, announcements, pulls,
+configuration, BIST and reset. In a 38 um spine, M4 (48 nm pitch) and M6 (64 nm pitch) give about
+1,380 horizontal tracks. The via stacks from the M2 rails to the M5 straps cost one or two M4
+tracks a rail (140 to 280), the M6 strap pairs that join M5 to M7 about 50, and the router holds
+back a quarter, which leaves about 800 tracks for the buses. The buses fill at most 80% of them.
+
+Register stages on the spine are at most about 250 um apart. The far partitions' first egress
+stage sits in the channel between the two partitions of a row, and the second stage, where the
+half's beats for one port meet, sits at the inner partition. The channels between partitions are
+at most 12 um wide; the two centre channels carry the hit and warp buses, the others the scan
+chains to their ports.
+
+==========================  ========================================
+item                        first figure
+==========================  ========================================
+partition                   243 x 87 um
+spine                       38 um high, full width
+channels                    12 um at most
+die                         about 1,008 x 212 um
+==========================  ========================================
+
+Layers, power and IR
+--------------------
+
+Partitions route on M1 to M6 and bring their supply pins out on M6. The top routes on M1 to M7.
+M8 and M9 carry power only. The partition grid is M1 and M2 rails, M5 vertical straps over the
+logic and the SRAMs, and M6 horizontal straps, which are its supply pins. The top's grid is M7
+(vertical), M8 (horizontal) and M9 (vertical) over the whole die, with the M7 straps dropping onto
+the partitions' M6 pins. The spine has M1 and M2 rails, M5 vertical straps, a few narrow horizontal
+M6 strap pairs that join M5 to M7 (both vertical), and no M4 straps.
+
+Bumps lie on a 50 um grid over the whole outline, alternating VDD and VSS, so each rail's nearest
+bumps are 71 um apart. Each bump is a 16 um pad, and the IR sources at the top are the points of
+the M9 straps under its pad. The requirement is 3% static drop per rail at 1.25 times the
+workload's power, which is 2.4% at the workload's power, the figure that sign-off computes. The
+levels share it: 0.6% inside a partition from its M6 pins, and 1.8% from the bumps to the top's
+cells and the partitions' pins. SRAMs count 3.0 mW each for ``fakeram_256x128`` and 2.5 mW for
+``fakeram7_64x256``.
+
+Two workloads give power. The sustained workload is the testbench's ``workload`` run, with keys over
+all eight partitions at four hits a cycle. The power virus is the testbench's ``virus`` run, memory
+BIST in every partition with ``test_mode`` high, so that every SRAM is accessed on every cycle and
+every clock gate is open, the sorter's and the merge's included. Before the ECO the grid must meet
+the limit on the sustained workload; the ECO then adds straps and vias and spreads clock buffers
+until it meets the virus. The four-partition run, in which each used partition works at twice the
+sustained load, is also checked for IR drop.
+
+Test
+----
+
+Full scan: 32 chains at the top, each a partition's chain of about 1,750 flip-flops (four per
+partition) plus the top flip-flops nearest it, so each top chain runs along one partition and
+reaches its ports through the channel beside it. Scan flip-flops are the kit's ``SDFH`` cells,
+swapped in after the floorplan and stitched by location. A chain never ends on a synchronizer's
+first stage.
+
+The register port's ``reg_clk`` flip-flops are kept together in one segment of their chain, with a
+lock-up latch (``DLLx1``) at each change between ``clk`` and ``reg_clk``, and in ``scan_shift`` the
+two clocks are timed as related. Without the latch a ``reg_clk`` flip-flop, whose tree is short,
+would change its scan output before a ``clk`` flip-flop at the end of a long tree captures it.
+
+Memory BIST runs in all partitions at once from ``mbist_start`` and must pass in the testbench on
+the final netlist.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the block's registers, and the chip's tree is
+balanced to the block's insertion delay. The insertion delay is still kept short so that the warp
+ports' output budget does not depend on a long balanced path: at the slow corner it is at most
+300 ps from the ``clk`` pin to any register, of which at most 180 ps inside a partition. The
+warp port registers sit at the early end of the allowed skew.
