@@ -204,9 +204,11 @@ Core reset alone (``rst_n`` low, ``reg_rst_n`` high):
   ``hit*_ready`` stays low after ``rst_n`` rises until every partition reports reset done, at most
   32 cycles later.
 * Registers return to their reset values.
-* A register transfer that overlaps the core reset completes after the core leaves reset. Its read
-  data is undefined, and its write may or may not be applied. A transfer started while the core is
-  in reset waits and is performed after it.
+* A register transfer that overlaps the core reset always completes with one ``reg_ack``. When
+  the core performed it just before the reset, ``reg_ack`` may rise while ``rst_n`` is still low;
+  otherwise the transfer is performed after the core leaves reset, and may then be performed a
+  second time. Its read data is undefined, and its write may or may not be applied. A transfer
+  started while the core is in reset waits and is performed after it.
 
 Register-port reset alone (``reg_rst_n`` low, ``rst_n`` high):
 
