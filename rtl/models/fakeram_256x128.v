@@ -1,0 +1,23 @@
+// Simulation model of the kit macro fakeram_256x128, single port, read-before-write.
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [127:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // A write replaces the word, and the read in the same cycle returns the old
+  // word, as in the kit's own model of this macro. rd_out holds while ce_in is low.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
