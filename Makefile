@@ -1,0 +1,148 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+FLOW_THREADS := 4
+STAMP := python3 scripts/stamp.py
+
+# KIT
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT
+VT_TAGS := L R
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+# $(call cell_libs,CORNER): the standard-cell Liberty files of every flavour in VTS
+cell_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CORNERS := SS TT FF
+export CORNER_LIBS := $(foreach corner,$(CORNERS),$(corner) {$(strip $(call cell_libs,$(corner)))})
+
+# Signoff's SDC procedures, which the SDCs source for the mean clock arrival
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# PARTITION
+P ?= build/hsr_partition
+PARTITION_SDC_DIR := constraints/hsr_partition
+PARTITION_RTL ?= rtl/hsr_pkg.sv $(filter-out rtl/hsr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PARTITION_SDCS := $(wildcard $(PARTITION_SDC_DIR)/*.sdc)
+export FUNC_SDC := $(PARTITION_SDC_DIR)/func.sdc
+export MBIST_SDC := $(PARTITION_SDC_DIR)/mbist.sdc
+VIEWS_SDC := $(PARTITION_SDC_DIR)/views.sdc
+export PLACE_DENSITY := 0.60
+export FLOW_THREADS
+
+partition_flow := flow/lib/flow.tcl flow/lib/scan.tcl flow/hsr_partition/setup.tcl
+partition_kit := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) $(call cell_libs,SS)
+
+.PHONY: hsr_partition-synth hsr_partition-floorplan hsr_partition-place hsr_partition-check \
+  hsr_partition-views hsr_partition-equiv hsr_partition-early hsr_partition-picture
+
+hsr_partition-synth: $(P)/synth.v
+hsr_partition-floorplan: $(P)/floorplan.def
+hsr_partition-place: $(P)/placed.def
+
+# SYNTHESIS
+$(P)/synth.stamp: FORCE
+	@$(STAMP) $@ $(PARTITION_RTL) $(PARTITION_SDCS) $(SYNTH_SCRIPT) $(call cell_libs,SS) $(MACRO_LIBS) \
+	  --settings "$(TOOL_VERSIONS) $(PARTITION_RTL) $(SYNTH_EFFORT) $(VTS)"
+
+$(P)/synth.v: export SYNTH_TOP := hsr_partition
+$(P)/synth.v: export SYNTH_RTL := $(PARTITION_RTL)
+$(P)/synth.v: export SYNTH_SDC := $(FUNC_SDC)
+$(P)/synth.v: export SYNTH_LIBS := $(call cell_libs,SS)
+$(P)/synth.v: export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+$(P)/synth.v: export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*
+$(P)/synth.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(P)/synth.v: export SYNTH_OUT := $(P)/synth.v
+$(P)/synth.v: export SYNTH_REPORTS := $(P)/reports
+$(P)/synth.v: export SYNTH_STAGES := $(P)/stages
+$(P)/synth.v: $(P)/synth.stamp
+	@mkdir -p $(P)/logs
+	@echo "synthesis: $(P)/logs/synth.log"
+	@rm -rf $(P)/stages
+	@$(call synthesize,$(P)/logs/synth.log) || { tail -40 $(P)/logs/synth.log; exit 1; }
+	@$(call synth_summary,$(P)/logs/synth.log)
+
+# FLOORPLAN
+$(P)/floorplan.stamp: FORCE | $(P)/synth.v
+	@$(STAMP) $@ $(P)/synth.v $(partition_flow) flow/hsr_partition/floorplan.tcl flow/hsr_partition/power.tcl \
+	  $(PARTITION_SDCS) $(partition_kit) --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(P)/floorplan.def: export BUILD_DIR := $(P)
+$(P)/floorplan.def: $(P)/floorplan.stamp
+	@echo "floorplan: $(P)/logs/floorplan.log"
+	@$(call pnr,flow/hsr_partition/floorplan.tcl,$(P)/logs/floorplan.log) || { tail -40 $(P)/logs/floorplan.log; exit 1; }
+
+# PLACEMENT
+$(P)/place.stamp: FORCE | $(P)/floorplan.def
+	@$(STAMP) $@ $(P)/floorplan.def $(partition_flow) flow/hsr_partition/place.tcl \
+	  $(PARTITION_SDCS) $(partition_kit) --settings "$(TOOL_VERSIONS) $(FLOW_THREADS) $(PLACE_DENSITY)"
+
+$(P)/placed.def: export BUILD_DIR := $(P)
+$(P)/placed.def: $(P)/place.stamp
+	@echo "placement: $(P)/logs/place.log"
+	@$(call pnr,flow/hsr_partition/place.tcl,$(P)/logs/place.log) || { tail -40 $(P)/logs/place.log; exit 1; }
+	@cat $(P)/reports/place_func.summary.txt $(P)/reports/place_mbist.summary.txt
+
+# CI
+# Stops on a constraint that matches nothing or leaves an endpoint unconstrained, an
+# illegal macro, a cell without a tap in reach, and an unconnected supply pin.
+hsr_partition-check: $(P)/placed.def
+
+# VIEWS FOR THE TOP
+# One session a corner, from constraints without drivers and mode settings. The abstract
+# comes with the slow corner.
+PARTITION_VIEW_CORNERS := ss tt ff
+partition_views := $(P)/hsr_partition.lef $(foreach corner,$(PARTITION_VIEW_CORNERS),$(P)/hsr_partition_$(corner).lib)
+hsr_partition-views: $(partition_views)
+
+$(P)/hsr_partition_%.lib: export BUILD_DIR := $(P)
+$(P)/hsr_partition_%.lib: $(P)/placed.def flow/lib/views.tcl $(PARTITION_SDCS)
+	@printf '%s\n' 'source flow/hsr_partition/setup.tcl' 'source flow/lib/views.tcl' \
+	  'flow_write_views hsr_partition $$build/placed.odb $(VIEWS_SDC) $$corner $$build' > $(P)/views_$*.tcl
+	@echo "views at $*: $(P)/logs/views_$*.log"
+	@FLOW_CORNER=$(shell echo $* | tr a-z A-Z) \
+	  $(call pnr,$(P)/views_$*.tcl,$(P)/logs/views_$*.log) || { tail -40 $(P)/logs/views_$*.log; exit 1; }
+
+$(P)/hsr_partition.lef: $(P)/hsr_partition_ss.lib
+
+# EQUIVALENCE
+# The placed netlist, scan chains included, against the RTL. The scan outputs are taken off
+# both sides and scan_en is held low. The checker runs in the real folder behind build/.
+EQUIV_WALL_S := 3600
+partition_equiv = $(realpath $(dir $(P)))/$(notdir $(P))/equiv
+
+hsr_partition-equiv: $(P)/placed.def
+	@rm -rf $(partition_equiv) && mkdir -p $(partition_equiv)/in
+	@$(call equiv_reference,hsr_partition,$(call cell_libs,SS) $(MACRO_LIBS),scan_out,$(partition_equiv)/in/ref.v,$(PARTITION_RTL)) \
+	  > $(partition_equiv)/reference.log 2>&1 || { tail -20 $(partition_equiv)/reference.log; exit 1; }
+	@python3 scripts/strip_ports.py $(P)/placed.v $(partition_equiv)/in/net.v scan_out
+	@cp -r $(P)/stages $(partition_equiv)/in/stages
+	@$(call equiv_job,$(partition_equiv),hsr_partition,$(call cell_libs,SS) $(MACRO_LIBS),scan_en: 0,$(EQUIV_WALL_S))
+	@echo "equivalence: $(partition_equiv)/run.log"
+	@$(call equiv_run,$(partition_equiv),run.log) || { tail -20 $(partition_equiv)/run.log; exit 1; }
+	@tail -3 $(partition_equiv)/run.log
+
+# EARLY SIGN-OFF
+hsr_partition-early: $(P)/placed.def
+	signoff run signoff/hsr_partition.toml --early $(P)/placed.def
+
+# PICTURE
+hsr_partition-picture: doc/images/hsr_partition_placed.png
+
+doc/images/hsr_partition_placed.png: $(P)/placed.def flow/lib/picture.tcl
+	@mkdir -p $(dir $@)
+	@printf '%s\n' 'source flow/lib/picture.tcl' \
+	  'flow_save_picture {$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)} $(P)/placed.def $@ 800' > $(P)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(P)/picture.tcl > $(P)/logs/picture.log 2>&1

@@ -1,0 +1,29 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 follow the rows. The M5 and M6 straps run over the SRAMs too,
+# which block M1 to M4 only.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset $strap_offset -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
+  -offset $m6_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM GRID
+# The SRAMs' supply pins are M4 bars across the whole macro: the M5 straps above
+# drop onto them.
+define_pdn_grid -name sram -macro -cells [list $bucket_master $staging_master] \
+  -orient {R0 MX MY R180} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] \
+  -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

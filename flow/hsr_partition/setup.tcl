@@ -1,0 +1,50 @@
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/lib/flow.tcl
+source $flow_dir/lib/scan.tcl
+
+set design hsr_partition
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# Results repeat exactly only at a fixed thread count.
+set_thread_count $::env(FLOW_THREADS)
+
+# OUTLINE
+# 4500 sites of 0.054 um by 324 rows of 0.27 um, core inset by 10 sites and 2 rows
+set site asap7sc7p5t
+set die_area {0 0 243.0 87.48}
+set core_area {0.54 0.54 242.46 86.94}
+
+# MACROS
+set bucket_master fakeram_256x128
+set staging_master fakeram7_64x256
+set macro_halo_x 2.16               ;# pin side needs room for access and hold buffers
+set macro_halo_y 1.08
+set staging_gap 40.0                ;# merge logic between the staging SRAMs
+
+# CELLS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+set scan_buffer BUFx2_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
+
+# POWER
+# M5 straps in VDD and VSS pairs, M6 straps across them as the pins for the top
+set strap_offset 5.4
+set strap_pitch 10.8
+set strap_keepout 0.6               ;# signal pins stay this far from a strap pair
+set m6_offset 2.7
+set m6_pitch 10.8
+
+# ROUTING
+set signal_layers M1-M6
+set pin_layer M5
+
+# Every stage runs at the slow corner; the timing views name their own.
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
+} else {
+  set corner SS
+}
+flow_read_kit $corner

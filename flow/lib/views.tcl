@@ -1,0 +1,14 @@
+# TIMING AND ABSTRACT VIEWS
+# One corner a session, since with several corners loaded every view takes the slow
+# clock-to-output.
+proc flow_write_views {design database sdc corner out_dir} {
+  read_db $database
+  flow_read_sdc $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set name ${design}_[string tolower $corner]
+  write_timing_model -library_name $name $out_dir/$name.lib
+  if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  }
+}
