@@ -1,0 +1,12 @@
+set constraint_dir [file dirname [info script]]
+
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+
+# MODE
+# Functional mode holds scan, test mode and BIST off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports mbist_mode]
+
+source [file join $constraint_dir common.sdc]
