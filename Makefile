@@ -146,3 +146,6 @@ doc/images/hsr_partition_placed.png: $(P)/placed.def flow/lib/picture.tcl
 	@printf '%s\n' 'source flow/lib/picture.tcl' \
 	  'flow_save_picture {$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)} $(P)/placed.def $@ 800' > $(P)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(P)/picture.tcl > $(P)/logs/picture.log 2>&1
+
+# TOP LEVEL
+-include flow/hsr_top/rules.mk
