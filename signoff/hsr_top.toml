@@ -48,11 +48,13 @@ reason = "in scan_shift hsr_reset_sync passes the pin reset straight to the rese
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_block.req_level", "u_register_block.ack_level"]
+modes = ["func", "mbist"]
 reason = "request and acknowledge levels of the four-phase register handshake, each through a two-stage hsr_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_block.req_write", "u_register_block.req_addr", "u_register_block.req_wdata", "u_register_block.core_rdata"]
+modes = ["func", "mbist"]
 reason = "command and read data, held stable by the handshake while the level that qualifies them is high"
 
 [[inserted]]

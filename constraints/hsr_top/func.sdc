@@ -11,4 +11,5 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports mbist_mode]
 
 source [file join $constraint_dir common.sdc]
+source [file join $constraint_dir crossing.sdc]
 source [file join $constraint_dir core_ports.sdc]

@@ -12,4 +12,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join $constraint_dir common.sdc]
+source [file join $constraint_dir crossing.sdc]
 source [file join $constraint_dir core_ports.sdc]

@@ -12,6 +12,9 @@ set_case_analysis 0 [get_ports mbist_mode]
 
 source [file join $constraint_dir common.sdc]
 
+# Both clocks come from the tester at the same phase in shift, so they are timed as related. Chains that
+# pass between clk and reg_clk flip-flops keep their setup and hold checks across the lock-up latches.
+
 # CORE PORTS
 set shift_inputs [get_ports {hit*_valid hit*_data* warp*_ready scan_en test_mode scan_in* mbist_mode mbist_start}]
 set shift_outputs [get_ports {hit*_ready warp*_valid warp*_data* warp*_key* warp*_mask* warp*_last scan_out* mbist_done mbist_fail}]
