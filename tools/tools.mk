@@ -56,3 +56,12 @@ space := $(empty) $(empty)
 
 # $(call equiv_run,DIR,LOG)
 equiv_run = cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1
+
+# SIMULATION
+# $(call simulate,FILELIST,TOP,SEED,LOG,PLUSARGS): four-state from X, zero delay, with the
+# timing blocks of the kit's cell models left out. The exit is non-zero on a compile error,
+# $error, $fatal or a failed assertion.
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) -nospecify --timescale 1ns/1ps $(5) > $(4) 2>&1
+
+# $(call sim_errors,LOG): counts the simulator's error reports in a log
+sim_errors = grep -c '^ERROR' $(1) || true
