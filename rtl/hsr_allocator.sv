@@ -144,9 +144,9 @@ module hsr_allocator
   end
 
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_check
-    credit_not_negative : assert property (@(posedge clk) disable iff (!rst_n) credit_q[partition] >= CREDIT_WIDTH'(in_flight[partition]));
-    sent_matches_lanes : assert property (@(posedge clk) disable iff (!rst_n) sent[partition][in_flight[partition]]);
-    credit_not_above_depth : assert property (@(posedge clk) disable iff (!rst_n) credit_q[partition] <= CREDIT_WIDTH'(INGRESS_DEPTH));
+    credit_not_negative : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_q[partition] >= CREDIT_WIDTH'(in_flight[partition]));
+    sent_matches_lanes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sent[partition][in_flight[partition]]);
+    credit_not_above_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_q[partition] <= CREDIT_WIDTH'(INGRESS_DEPTH));
   end
 
 endmodule

@@ -118,9 +118,9 @@ module hsr_egress_buffer
   );
 
   // CHECKS
-  room_for_page : assert property (@(posedge clk) disable iff (!rst_n)
+  room_for_page : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reserve |-> beats_free >= 5'(reserve_beats));
-  pull_of_reserved : assert property (@(posedge clk) disable iff (!rst_n)
+  pull_of_reserved : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     egress_pull |-> beats_free < 5'(DEPTH));
 
 endmodule

@@ -105,7 +105,7 @@ module hsr_egress_skid
 
   assign {warp_last, warp_mask, warp_key, warp_data} = out_payload_q;
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || clear) !(buffer_write && !from_buffer && (count_q == FILL_WIDTH'(DEPTH))));
-  places_cover_beats : assert property (@(posedge clk) disable iff (!rst_n || clear) (count_q + FILL_WIDTH'(warp_valid)) <= outstanding_q);
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear) !(buffer_write && !from_buffer && (count_q == FILL_WIDTH'(DEPTH))));
+  places_cover_beats : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear) (count_q + FILL_WIDTH'(warp_valid)) <= outstanding_q);
 
 endmodule

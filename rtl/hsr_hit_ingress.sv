@@ -71,7 +71,7 @@ module hsr_hit_ingress
     assign port_empty[port] = (count_q == 2'd0);
     assign {head_key_hash[port], head_data[port]} = entry_q[read_ptr_q];
 
-    pop_needs_head : assert property (@(posedge clk) disable iff (!rst_n) head_pop[port] |-> head_valid[port]);
+    pop_needs_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop[port] |-> head_valid[port]);
   end
 
   assign empty = &port_empty;

@@ -208,9 +208,9 @@ module hsr_merge
   assign announce_last = load ? next_count <= COUNT_WIDTH'(4) : remaining <= COUNT_WIDTH'(6);
 
   // CHECKS
-  one_valid_winner : assert property (@(posedge clk) disable iff (!rst_n)
+  one_valid_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     active |-> $onehot(win) && (win & head_valid) != '0);
-  run_written_once : assert property (@(posedge clk) disable iff (!rst_n)
+  run_written_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     next_write != '0 |-> (next_busy || next_start) && (next_start || (next_write & next_loaded) == '0));
 
 endmodule

@@ -82,7 +82,7 @@ module hsr_spine_egress
         .q        (half_payload_q[half][port])
       );
 
-      one_beat_per_port : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select));
+      one_beat_per_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(select));
     end
   end
 
@@ -91,7 +91,7 @@ module hsr_spine_egress
     assign port_valid[port] = half_valid_q[0][port] || half_valid_q[1][port];
     assign port_payload[port] = half_valid_q[0][port] ? half_payload_q[0][port] : half_payload_q[1][port];
 
-    one_half_per_port : assert property (@(posedge clk) disable iff (!rst_n) !(half_valid_q[0][port] && half_valid_q[1][port]));
+    one_half_per_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(half_valid_q[0][port] && half_valid_q[1][port]));
   end
 
 endmodule

@@ -172,9 +172,9 @@ module hsr_staging
   );
 
   // CHECKS
-  slot_free : assert property (@(posedge clk) disable iff (!rst_n)
+  slot_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(allocate && pages == (SLOT_WIDTH + 1)'(SLOTS)));
-  fetch_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  fetch_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fetch |-> head_ready && pending == '0);
 
 endmodule

@@ -297,15 +297,15 @@ module hsr_warp_arbiter
 
   // CHECKS
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_check
-    announced_fit : assert property (@(posedge clk) disable iff (!rst_n)
+    announced_fit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(avail[partition] && (gen_update[partition].beats == TALLY_WIDTH'(ANNOUNCED))));
-    pull_announced : assert property (@(posedge clk) disable iff (!rst_n) pulled[partition] |-> has_beat_q[partition]);
-    count_flags : assert property (@(posedge clk) disable iff (!rst_n)
+    pull_announced : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pulled[partition] |-> has_beat_q[partition]);
+    count_flags : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (has_beat_q[partition] == (gen_update[partition].beats != '0))
       && (has_finished_q[partition] == (gen_update[partition].lasts != '0)));
   end
 
-  one_port_per_partition : assert property (@(posedge clk) disable iff (!rst_n)
+  one_port_per_partition : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(port_pull[0] && port_pull[1] && (source[0] == source[1])));
 
 endmodule
