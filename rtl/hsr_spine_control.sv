@@ -46,12 +46,11 @@ module hsr_spine_control
 
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
     always_ff @(posedge clk) begin
+      column_rst_n[column] <= rst_n;
       if (!rst_n) begin
-        column_rst_n[column] <= 1'b0;
         column_mbist_mode_q[column] <= 1'b0;
         column_mbist_start_q[column] <= 1'b0;
       end else begin
-        column_rst_n[column] <= 1'b1;
         column_mbist_mode_q[column] <= mbist_mode;
         column_mbist_start_q[column] <= mbist_start;
       end
@@ -82,12 +81,9 @@ module hsr_spine_control
     end
 
     // STAGE 2 OUT, AT THE PARTITION
+    // The reset stages copy their input, so an unknown reset stays unknown in simulation.
     always_ff @(posedge clk) begin
-      if (!column_rst_n[COLUMN]) begin
-        partition_rst_n[partition] <= 1'b0;
-      end else begin
-        partition_rst_n[partition] <= 1'b1;
-      end
+      partition_rst_n[partition] <= column_rst_n[COLUMN];
     end
 
     always_ff @(posedge clk) begin
