@@ -149,3 +149,10 @@ doc/images/hsr_partition_placed.png: $(P)/placed.def flow/lib/picture.tcl
 
 # TOP LEVEL
 -include flow/hsr_top/rules.mk
+
+include flow/scan.mk
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	@bash scripts/ci.sh
