@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per layout run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and 30 ps setup uncertainty; before the clock tree they use ideal clocks. Area is
+the standard-cell area with taps; utilization counts the macros too. A run's record, where it has
+one, gives the paths, the cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells (no taps)
+     - area (um2)
+     - record
+   * - P1
+     - partition
+     - detailed placement, 243 x 87.48 um
+     - +71.4 (func, mbist)
+     - 0
+     - -12.8
+     - not run
+     - not run
+     - 38,008
+     - 7,592 (64.6% utilization)
+     - `P1 <p1_partition_first_placement.rst>`_
+   * - T1
+     - top
+     - detailed placement, 1,007.6 x 213.0 um
+     - +56.2 (func, mbist)
+     - 0
+     - +34.6
+     - not run
+     - not run
+     - 35,289
+     - 5,824 own cells
+     - `T1 <t1_top_first_placement.rst>`_
