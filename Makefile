@@ -38,19 +38,26 @@ PARTITION_RTL ?= rtl/hsr_pkg.sv $(filter-out rtl/hsr_pkg.sv,$(sort $(wildcard rt
 PARTITION_SDCS := $(wildcard $(PARTITION_SDC_DIR)/*.sdc)
 export FUNC_SDC := $(PARTITION_SDC_DIR)/func.sdc
 export MBIST_SDC := $(PARTITION_SDC_DIR)/mbist.sdc
+export SCAN_SHIFT_SDC := $(PARTITION_SDC_DIR)/scan_shift.sdc
 VIEWS_SDC := $(PARTITION_SDC_DIR)/views.sdc
 export PLACE_DENSITY := 0.60
 export FLOW_THREADS
 
 partition_flow := flow/lib/flow.tcl flow/lib/scan.tcl flow/hsr_partition/setup.tcl
 partition_kit := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) $(call cell_libs,SS)
+partition_route_kit := $(partition_kit) $(call cell_libs,FF) $(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: hsr_partition-synth hsr_partition-floorplan hsr_partition-place hsr_partition-check \
-  hsr_partition-views hsr_partition-equiv hsr_partition-early hsr_partition-picture
+  hsr_partition-views hsr_partition-equiv hsr_partition-early hsr_partition-picture \
+  hsr_partition-cts hsr_partition-groute hsr_partition-route hsr_partition-final
 
 hsr_partition-synth: $(P)/synth.v
 hsr_partition-floorplan: $(P)/floorplan.def
 hsr_partition-place: $(P)/placed.def
+hsr_partition-cts: $(P)/cts.def
+hsr_partition-groute: $(P)/groute.def
+hsr_partition-route: $(P)/routed.def
+hsr_partition-final: $(P)/final.def $(P)/final.gds
 
 # SYNTHESIS
 $(P)/synth.stamp: FORCE
@@ -95,22 +102,85 @@ $(P)/placed.def: $(P)/place.stamp
 	@$(call pnr,flow/hsr_partition/place.tcl,$(P)/logs/place.log) || { tail -40 $(P)/logs/place.log; exit 1; }
 	@cat $(P)/reports/place_func.summary.txt $(P)/reports/place_mbist.summary.txt
 
+# CLOCK TREE, ROUTING AND FILL
+# Each stage reads the database of the one before and hashes its DEF, which is written
+# with it.
+$(P)/cts.stamp: FORCE | $(P)/placed.def
+	@$(STAMP) $@ $(P)/placed.def $(partition_flow) flow/hsr_partition/clock.tcl \
+	  $(PARTITION_SDCS) $(partition_route_kit) --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(P)/cts.def: export BUILD_DIR := $(P)
+$(P)/cts.def: $(P)/cts.stamp
+	@echo "clock tree: $(P)/logs/cts.log"
+	@$(call pnr,flow/hsr_partition/clock.tcl,$(P)/logs/cts.log) || { tail -40 $(P)/logs/cts.log; exit 1; }
+	@cat $(P)/reports/cts.summary.txt
+	@tail -1 $(P)/reports/cts_clock.rpt
+
+$(P)/groute.stamp: FORCE | $(P)/cts.def
+	@$(STAMP) $@ $(P)/cts.def $(partition_flow) flow/hsr_partition/groute.tcl \
+	  $(PARTITION_SDCS) $(partition_route_kit) --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(P)/groute.def: export BUILD_DIR := $(P)
+$(P)/groute.def: $(P)/groute.stamp
+	@echo "global route: $(P)/logs/groute.log"
+	@$(call pnr,flow/hsr_partition/groute.tcl,$(P)/logs/groute.log) || { tail -40 $(P)/logs/groute.log; exit 1; }
+	@cat $(P)/reports/groute.summary.txt
+
+$(P)/route.stamp: FORCE | $(P)/groute.def
+	@$(STAMP) $@ $(P)/groute.def $(partition_flow) flow/hsr_partition/route.tcl \
+	  $(PARTITION_SDCS) $(partition_route_kit) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(P)/routed.def: export BUILD_DIR := $(P)
+$(P)/routed.def: $(P)/route.stamp
+	@echo "detailed route: $(P)/logs/route.log"
+	@$(call pnr,flow/hsr_partition/route.tcl,$(P)/logs/route.log) || { tail -40 $(P)/logs/route.log; exit 1; }
+	@cat $(P)/reports/route.summary.txt
+
+$(P)/final.stamp: FORCE | $(P)/routed.def
+	@$(STAMP) $@ $(P)/routed.def $(partition_flow) flow/hsr_partition/final.tcl $(partition_kit) \
+	  --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(P)/final.def: export BUILD_DIR := $(P)
+$(P)/final.def: $(P)/final.stamp
+	@echo "fill and final netlist: $(P)/logs/final.log"
+	@$(call pnr,flow/hsr_partition/final.tcl,$(P)/logs/final.log) || { tail -40 $(P)/logs/final.log; exit 1; }
+	@tail -1 $(P)/reports/final_cells.rpt
+
+# GDS
+# KLayout merges the DEF with the kit's cell layouts. Its technology file finds the LEFs
+# relative to the DEF unless given full paths, and would then drop the vias with a warning
+# only, so a copy with full paths is written. The SRAMs have no layout in the kit.
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(P)/final.gds: $(P)/final.def $(KLAYOUT_TECH) $(CELL_GDS)
+	@sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)#' \
+	  $(KLAYOUT_TECH) > $(P)/final.lyt
+	@echo "GDS merge: $(P)/logs/gds.log"
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hsr_partition -rd in_def=$(P)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(P)/final.lyt \
+	  -rd out_file=$(P)/final.tmp.gds -rm $(FLOW_HOME)/util/def2stream.py > $(P)/logs/gds.log 2>&1 \
+	  || { tail -20 $(P)/logs/gds.log; exit 1; }
+	@! grep -q "ERROR\|WARNING.*\(not found\|Could not\)" $(P)/logs/gds.log || { grep "ERROR\|WARNING" $(P)/logs/gds.log | head; exit 1; }
+	@mv $(P)/final.tmp.gds $@
+
 # CI
 # Stops on a constraint that matches nothing or leaves an endpoint unconstrained, an
 # illegal macro, a cell without a tap in reach, and an unconnected supply pin.
 hsr_partition-check: $(P)/placed.def
 
 # VIEWS FOR THE TOP
-# One session a corner, from constraints without drivers and mode settings. The abstract
-# comes with the slow corner.
+# One session a corner, from the routed database and constraints without drivers and mode
+# settings. The abstract comes with the slow corner.
 PARTITION_VIEW_CORNERS := ss tt ff
 partition_views := $(P)/hsr_partition.lef $(foreach corner,$(PARTITION_VIEW_CORNERS),$(P)/hsr_partition_$(corner).lib)
 hsr_partition-views: $(partition_views)
 
 $(P)/hsr_partition_%.lib: export BUILD_DIR := $(P)
-$(P)/hsr_partition_%.lib: $(P)/placed.def flow/lib/views.tcl $(PARTITION_SDCS)
+$(P)/hsr_partition_%.lib: $(P)/final.def flow/lib/views.tcl $(PARTITION_SDCS)
 	@printf '%s\n' 'source flow/hsr_partition/setup.tcl' 'source flow/lib/views.tcl' \
-	  'flow_write_views hsr_partition $$build/placed.odb $(VIEWS_SDC) $$corner $$build' > $(P)/views_$*.tcl
+	  'flow_write_views hsr_partition $$build/final.odb $(VIEWS_SDC) $$corner $$build' > $(P)/views_$*.tcl
 	@echo "views at $*: $(P)/logs/views_$*.log"
 	@FLOW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(call pnr,$(P)/views_$*.tcl,$(P)/logs/views_$*.log) || { tail -40 $(P)/logs/views_$*.log; exit 1; }

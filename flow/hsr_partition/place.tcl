@@ -20,6 +20,7 @@ estimate_parasitics -placement
 flow_report_timing func $reports/gplace_func
 
 # REPAIR AND DETAILED PLACEMENT
+puts "port buffers added by hand: [flow_buffer_ports $port_buffer]"
 repair_design
 repair_timing -setup
 detailed_placement

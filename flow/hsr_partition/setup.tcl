@@ -11,22 +11,28 @@ file mkdir $reports
 set_thread_count $::env(FLOW_THREADS)
 
 # OUTLINE
-# 4500 sites of 0.054 um by 324 rows of 0.27 um, core inset by 10 sites and 2 rows
+# 5168 sites of 0.054 um by 356 rows of 0.27 um, core inset by 10 sites and 2 rows
 set site asap7sc7p5t
-set die_area {0 0 243.0 87.48}
-set core_area {0.54 0.54 242.46 86.94}
+set die_area {0 0 279.072 96.12}
+set core_area {0.54 0.54 278.532 95.58}
 
 # MACROS
 set bucket_master fakeram_256x128
 set staging_master fakeram7_64x256
 set macro_halo_x 2.16               ;# pin side needs room for access and hold buffers
 set macro_halo_y 1.08
-set staging_gap 40.0                ;# merge logic between the staging SRAMs
+set staging_gap 50.0                ;# merge logic and the SRAMs' pins between the staging SRAMs
 
 # CELLS
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 20
 set scan_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set clock_root BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 30               ;# ps
+set clock_max_slew 65               ;# ps at the slow corner, under 60 at the typical one
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
 
 # POWER
@@ -39,12 +45,20 @@ set m6_pitch 10.8
 
 # ROUTING
 set signal_layers M1-M6
+set clock_layers M5-M6              ;# trunks of the tree
 set pin_layer M5
 
-# Every stage runs at the slow corner; the timing views name their own.
+# Placement runs at the slow corner and the timing views name their own. From the clock
+# tree on, a stage sets analysis_corners before it sources this file, and hold is
+# repaired at the fast corner too.
 if {[info exists ::env(FLOW_CORNER)]} {
   set corner $::env(FLOW_CORNER)
 } else {
   set corner SS
 }
-flow_read_kit $corner
+if {[info exists analysis_corners]} {
+  flow_read_corners $analysis_corners
+  set modes [list func $::env(FUNC_SDC) scan_shift $::env(SCAN_SHIFT_SDC)]
+} else {
+  flow_read_kit $corner
+}

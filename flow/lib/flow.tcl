@@ -27,6 +27,12 @@ proc flow_read_sdc {file {mode {}}} {
   }
   set log [utl::teeStringEnd]
   set warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $log]
+  # With several corners the timer notes that commands without a scene take the first
+  # one (STA-1556). Once the tree is built, the mean clock arrival times the design
+  # while the file is read, and the fast XNOR2 and XOR2 views lack an arc group that
+  # the timer passes by (STA-1122). Neither concerns the constraints.
+  set warnings [lsearch -all -inline -not $warnings {*STA-1556*}]
+  set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
   if {[llength $warnings] > 0} {
     error "constraints $file: [llength $warnings] warnings, first: [lindex $warnings 0]"
   }
@@ -190,8 +196,8 @@ proc flow_report_timing {mode base} {
 proc flow_report_cells {report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set counts [dict create logic 0 sequential 0 buffer 0 tap 0 macro 0]
-  set area [dict create logic 0.0 sequential 0.0 buffer 0.0 tap 0.0 macro 0.0]
+  set counts [dict create logic 0 sequential 0 buffer 0 tap 0 macro 0 fill 0]
+  set area [dict create logic 0.0 sequential 0.0 buffer 0.0 tap 0.0 macro 0.0 fill 0.0]
   set flavours {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -200,6 +206,8 @@ proc flow_report_cells {report} {
       set kind macro
     } elseif {[string match TAPCELL* $name]} {
       set kind tap
+    } elseif {[string match FILLER* $name]} {
+      set kind fill
     } elseif {[regexp {^(SDF|DFF|ICG)} $name]} {
       set kind sequential
     } elseif {[regexp {^(BUF|HB)} $name]} {
@@ -216,7 +224,7 @@ proc flow_report_cells {report} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set used 0.0
-  dict for {kind value} $area {
+  dict for {kind value} [dict remove $area fill] {
     set used [expr {$used + $value}]
   }
   set file [open $report w]
@@ -231,4 +239,218 @@ proc flow_report_cells {report} {
   set file [open $report]
   puts -nonewline [read $file]
   close $file
+}
+
+# CORNERS AND MODES
+# Stages that repair hold time the slow and the fast corner together. Each corner is a
+# scene of the first mode, and every further mode gets a scene a corner of its own.
+proc flow_read_corners {corners} {
+  define_corners {*}$corners
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [concat [dict get $::env(CORNER_LIBS) $corner] $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Reads every mode's constraints, again once the tree is built, and returns the scenes.
+proc flow_read_modes {modes corners} {
+  set scenes $corners
+  set first 1
+  foreach {mode sdc} $modes {
+    # a mode needs its scenes before its constraints, whose mean clock arrival is timed
+    if {!$first} {
+      set_mode $mode
+      foreach corner $corners {
+        if {[sta::find_scene ${mode}_$corner] eq "NULL"} {
+          define_scene ${mode}_$corner -mode $mode \
+            -liberty [concat [dict get $::env(CORNER_LIBS) $corner] $::env(MACRO_LIBS)]
+        }
+        lappend scenes ${mode}_$corner
+      }
+    }
+    flow_read_sdc $sdc $mode
+    set first 0
+  }
+  set_mode [lindex $modes 0]
+  return $scenes
+}
+
+proc flow_report_scenes {scenes base} {
+  set file [open $base.summary.txt w]
+  foreach scene $scenes {
+    report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew capacitance fanout} \
+      -digits 1 > $base.$scene.setup.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 1 > $base.$scene.hold.rpt
+    set setup [flow_scene_slacks $scene max]
+    set hold [flow_scene_slacks $scene min]
+    set line [format "%-14s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, TNS %9.1f ps" \
+      $scene {*}$setup {*}$hold]
+    puts $file $line
+    puts $line
+  }
+  close $file
+}
+
+# Worst and total slack of one scene, in ps
+proc flow_scene_slacks {scene delay} {
+  set handle [sta::find_scene $scene]
+  set worst [expr {1e12 * [sta::worst_slack_scene $handle $delay]}]
+  set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $handle $delay]}]
+  return [list $worst $total]
+}
+
+# CLOCK TREE
+# Latest clock arrival at each register, grouped by the clock gate that the register
+# hangs from, so that a gated branch that runs early or late stands out.
+proc flow_report_clock {report} {
+  set sources {}
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      set group macros
+    } else {
+      set group [flow_clock_source [get_nets -of_objects $pin] sources]
+    }
+    dict lappend groups $group [get_property $pin arrival_max_rise]
+  }
+  set out [open $report w]
+  set means {}
+  dict for {group arrivals} $groups {
+    set sorted [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$group ni {ungated macros}} {
+      lappend means $mean
+    }
+    puts $out [format "%-60s %6d %7.1f %7.1f %7.1f" $group [llength $arrivals] \
+      [lindex $sorted 0] $mean [lindex $sorted end]]
+  }
+  set all [lsort -real [concat {*}[dict values [dict remove $groups macros]]]]
+  set free [expr {[tcl::mathop::+ {*}[dict get $groups ungated]] / [llength [dict get $groups ungated]]}]
+  set means [lsort -real $means]
+  set summary [format "clock: registers %.1f to %.1f ps, ungated mean %.1f ps, gated means %.1f to %.1f ps" \
+    [lindex $all 0] [lindex $all end] $free [lindex $means 0] [lindex $means end]]
+  puts $out $summary
+  close $out
+  puts $summary
+}
+
+# Walks from a clock net back to the gate or the port that drives it.
+proc flow_clock_source {net memo} {
+  upvar $memo sources
+  set name [get_full_name $net]
+  if {[dict exists $sources $name]} {
+    return [dict get $sources $name]
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 0} {
+    set source ungated
+  } else {
+    set cell [get_cells -of_objects [lindex $driver 0]]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set source [get_full_name $cell]
+    } else {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set source [flow_clock_source [get_nets -of_objects [lindex $input 0]] sources]
+    }
+  }
+  dict set sources $name $source
+  return $source
+}
+
+# GLOBAL ROUTE
+# Routes in full and keeps the router's congestion table. A table that is missing or
+# shows overflow stops the run.
+proc flow_global_route {report} {
+  utl::teeStringBegin
+  global_route -verbose
+  set log [utl::teeStringEnd]
+  set start [string first "Final congestion report" $log]
+  if {$start < 0} {
+    error "global route: no congestion report"
+  }
+  set table [string range $log $start end]
+  if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $table -> \
+      resource demand usage horizontal vertical overflow]} {
+    error "global route: no total line in the congestion report"
+  }
+  set file [open $report w]
+  puts -nonewline $file $table
+  close $file
+  puts "global route: usage $usage %, overflow $overflow"
+  if {$overflow != 0} {
+    error "global route: overflow of $overflow, see $report"
+  }
+  return $overflow
+}
+
+# DETAILED ROUTE
+# Counts the violations in the router's report. A missing report stops the run.
+proc flow_count_violations {report} {
+  if {![file exists $report]} {
+    error "no violation report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own. buffer_ports leaves out the inputs
+# under case analysis, which then get one by hand. Repairs would take the buffers out
+# again or merge them into trees, so they are kept untouched.
+proc flow_buffer_ports {buffer_master} {
+  buffer_ports
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    if {![flow_port_buffered $bterm]} {
+      regsub -all {[][]} [$bterm getName] _ name
+      insert_buffer -buffer_cell $buffer_master -net [$net getName] \
+        -buffer_name port_buffer_$name -net_name port_net_$name
+      incr added
+    }
+    set_dont_touch [get_cells [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]]
+  }
+  return $added
+}
+
+# A port is buffered when its net has a single cell pin, on a buffer.
+proc flow_port_buffered {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    return 0
+  }
+  return [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]
+}
+
+proc flow_check_port_buffers {report} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ni {POWER GROUND} && ![flow_port_buffered $bterm]} {
+      lappend bare [$bterm getName]
+    }
+  }
+  set file [open $report w]
+  puts $file [join $bare \n]
+  close $file
+  if {[llength $bare] > 0} {
+    error "[llength $bare] ports meet logic without a buffer, see $report"
+  }
 }
