@@ -233,7 +233,7 @@ does the same for the bucket SRAMs, and ``hsr_partition`` joins both to ``hsr_mb
 Floorplan
 ---------
 
-The outline is wide and short, about 4.8 to 1. A spine runs east to west through the middle, with
+The outline is wide and short, about 5 to 1. A spine runs east to west through the middle, with
 four partitions north of it and four south. A hit enters at the centre of the north edge, drops
 through the centre channel to the spine and runs along it, up to half its length, to its partition.
 Its warp runs back along the spine to the centre and leaves through the south row's centre channel.
@@ -248,16 +248,22 @@ SRAMs lie along the outer edge near the middle, pins facing each other, with the
 The ingress FIFO, the directory and the egress buffer sit along the spine edge, and the sorter
 between the bucket SRAMs and the spine edge.
 
-==========================================  =======================
-item                                        first figure
-==========================================  =======================
-SRAM area, 2 x 16.72 x 84.0 + 2 x 33.25 x   5,921 um2
-46.8
-standard cells, 26,000 placed               about 5,400 um2
-core at 54% utilization                     about 21,000 um2
-height: 84.0 um SRAM, halo above and below  about 87 um
-width                                       about 243 um
-==========================================  =======================
+The outline was first sized from the plan's 26,000 cells (243 x 87.5 um). The first placement
+(run P1) held 7,512 um2 of standard cells and 74 um2 of taps, 64.6% of that core, so the outline was
+derived again from the placed area:
+
+==============================================  =====================
+item                                            figure
+==============================================  =====================
+standard cells and taps at placement            7,586 um2
+clock tree, hold and repair buffers, +10%       8,344 um2
+SRAMs, 2 x 16.72 x 84.0 + 2 x 33.25 x 46.8      5,921 um2
+core for 54% utilization                        26,418 um2
+die at 5:1, (4 W + 36) = 5 (2 H + 38)           W = 2.5 H + 38.5
+core, with a 0.54 um inset on each side         (W - 1.08)(H - 1.08)
+height, 356 rows of 0.27 um                     96.12 um
+width, 5,168 sites of 0.054 um                  279.07 um
+==============================================  =====================
 
 Utilization is standard cells and taps plus macros over the core, on the routed database, and is
 measured by the project's floorplan check. All partition pins, scan included, lie on the
@@ -283,12 +289,12 @@ at most 12 um wide; the two centre channels carry the hit and warp buses, the ot
 chains to their ports.
 
 ==========================  ========================================
-item                        first figure
+item                        figure
 ==========================  ========================================
-partition                   243 x 87 um
-spine                       38 um high, full width
-channels                    12 um at most
-die                         about 1,008 x 212 um
+partition                   279.07 x 96.12 um
+spine                       38.07 um high (141 rows), full width
+channels                    11.88 um
+die                         about 1,152 x 230 um
 ==========================  ========================================
 
 Layers, power and IR
