@@ -111,7 +111,7 @@ its bucket is taken for another key (eviction), or on a flush command.
 * Timeout. With ``FLUSH_TIMEOUT`` = T > 0, a bucket that has been open for T cycles is closed.
   It closes between T and T + 64 cycles after its first hit reached the directory. T = 0 turns the
   timeout off.
-* Eviction. A partition holds ``BUCKETS`` open buckets (16). A hit whose key has no open bucket,
+* Eviction. A partition holds ``BUCKETS`` open buckets (12). A hit whose key has no open bucket,
   arriving when every bucket is open, closes the bucket that was opened longest ago and opens it for
   the new key.
 * Flush. A write of 1 to bit 0 of ``FLUSH`` closes every open bucket in every partition, after
@@ -123,10 +123,13 @@ its bucket is taken for another key (eviction), or on a flush command.
 Latency
 ~~~~~~~
 
-Without contention (warp ports ready, no other traffic), the first beat of a warp is valid at a warp
-port at most 34 cycles after the cycle in which the page's 32nd hit was taken at a hit port. This
-is 24 cycles from the page going full in its partition plus 10 cycles from the hit port to the
-partition's directory. The testbench prints it as ``FIGURE page_latency_cycles``.
+Without contention, the first beat of a warp is valid at a warp port at most 34 cycles after the
+cycle in which the page's 32nd hit was taken at a hit port. This is 24 cycles from the page going
+full in its partition plus 10 cycles from the hit port to the partition's directory. Without
+contention means that the warp ports are ready, that no other traffic is in the unit, and that the
+page's hits reach their partition at no more than two a cycle, the directory's rate, so that none
+waits in the ingress FIFO before the page goes full. The testbench prints the figure as
+``FIGURE page_latency_cycles``.
 
 Throughput
 ~~~~~~~~~~

@@ -200,7 +200,10 @@ Sizing
 ``BUCKETS`` is the module parameter of ``hsr_partition``, planned at 16 and allowed from 12 to 20.
 Its default is the value used, since a hardened block is instantiated without overrides. It is set
 from the placed cell count with repair and hold buffers, to bring the partition nearest 26,000
-cells.
+cells. The first placement (run P1) gave 38,000 cells at 16 buckets, and a bucket costs about 650
+cells, so ``BUCKETS`` is 12, the value nearest the plan. The partition stays about 35,000 cells,
+well over the plan's estimate: its flip-flops (egress buffer, run registers, ingress FIFO, row
+queues) are sized by the throughput rules and make up 63% of its standard-cell area.
 
 Partition internals
 -------------------

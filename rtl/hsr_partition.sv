@@ -2,7 +2,7 @@
 module hsr_partition
   import hsr_pkg::*;
 #(
-  parameter int BUCKETS = 16
+  parameter int BUCKETS = 12
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
