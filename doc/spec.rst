@@ -252,21 +252,23 @@ The ingress FIFO, the directory and the egress buffer sit along the spine edge, 
 between the bucket SRAMs and the spine edge.
 
 The outline was first sized from the plan's 26,000 cells (243 x 87.5 um). The first placement
-(run P1) held 7,512 um2 of standard cells and 74 um2 of taps, 64.6% of that core, so the outline was
-derived again from the placed area:
+(run P1) held the partition at 64.6% of that core, so the outline was derived again from measured
+areas, last from a routed partition with ``BUCKETS`` at 12 (run P2), which held 7,455 um2 of
+standard cells and 89 um2 of taps, 51.0% of a 279.07 x 96.12 um trial outline:
 
 ==============================================  =====================
 item                                            figure
 ==============================================  =====================
-standard cells and taps at placement            7,586 um2
-clock tree, hold and repair buffers, +10%       8,344 um2
+standard cells and taps, routed                 7,543 um2
 SRAMs, 2 x 16.72 x 84.0 + 2 x 33.25 x 46.8      5,921 um2
-core for 54% utilization                        26,418 um2
+core for 54% utilization                        24,933 um2
 die at 5:1, (4 W + 36) = 5 (2 H + 38)           W = 2.5 H + 38.5
 core, with a 0.54 um inset on each side         (W - 1.08)(H - 1.08)
-height, 356 rows of 0.27 um                     96.12 um
-width, 5,168 sites of 0.054 um                  279.07 um
+height, 346 rows of 0.27 um                     93.42 um
+width, 5,038 sites of 0.054 um                  272.05 um
 ==============================================  =====================
+
+The routed partition in this outline (run P3) is at 53.6%.
 
 Utilization is standard cells and taps plus macros over the core, on the routed database, and is
 measured by the project's floorplan check. All partition pins, scan included, lie on the
@@ -294,10 +296,10 @@ chains to their ports.
 ==========================  ========================================
 item                        figure
 ==========================  ========================================
-partition                   279.07 x 96.12 um
+partition                   272.05 x 93.42 um
 spine                       38.07 um high (141 rows), full width
 channels                    11.88 um
-die                         about 1,152 x 230 um
+die                         about 1,124 x 225 um
 ==========================  ========================================
 
 Layers, power and IR

@@ -42,3 +42,25 @@ one, gives the paths, the cause and what followed.
      - 35,289
      - 5,824 own cells
      - `T1 <t1_top_first_placement.rst>`_
+   * - P2
+     - partition
+     - final, 279.07 x 96.12 um, BUCKETS 12
+     - +45.9
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 38,088
+     - 7,543 (51.0% utilization)
+     - `P2, P3 <p2_p3_partition_buckets_outline.rst>`_
+   * - P3
+     - partition
+     - final, 272.05 x 93.42 um, BUCKETS 12
+     - +54.4
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 37,844
+     - 7,490 (53.6% utilization)
+     - `P2, P3 <p2_p3_partition_buckets_outline.rst>`_

@@ -11,10 +11,10 @@ file mkdir $reports
 set_thread_count $::env(FLOW_THREADS)
 
 # OUTLINE
-# 5168 sites of 0.054 um by 356 rows of 0.27 um, core inset by 10 sites and 2 rows
+# 5038 sites of 0.054 um by 346 rows of 0.27 um, core inset by 10 sites and 2 rows
 set site asap7sc7p5t
-set die_area {0 0 279.072 96.12}
-set core_area {0.54 0.54 278.532 95.58}
+set die_area {0 0 272.052 93.42}
+set core_area {0.54 0.54 271.512 92.88}
 
 # MACROS
 set bucket_master fakeram_256x128
