@@ -105,6 +105,10 @@ is free. Two warps of one key leave in the order of their pages.
 While ``warp*_valid`` is high and ``warp*_ready`` is low, every ``warp*`` output holds its value.
 ``warp*_valid`` is low while ``rst_n`` is low and while ``mbist_mode`` is high.
 
+Back pressure on one warp port holds back only the warps already placed on that port and the later
+warps of their partitions. Once the stalled port takes no more beats, the warps of every other
+partition leave on the other port.
+
 A page becomes a warp when it is full (32 hits), when it has been open for the flush timeout, when
 its bucket is taken for another key (eviction), or on a flush command.
 
@@ -142,6 +146,12 @@ and valid entries transferred at the warp ports in the same window, and prints t
 rates, rounded to two decimals, as ``FIGURE hits_per_cycle``. The key streams of the throughput runs
 are periodic with 8192 a multiple of their period, so that the partially filled pages at the two
 ends of the window are alike and the granularity of warps does not move the figure.
+
+A single partition takes at most two hits per cycle, the directory's rate, and slightly less
+because a hit that opens a page holds back a hit of another key behind it. With two hit ports each
+offering a hit of its own key in every cycle, both keys in one partition and the key of the second
+port started 16 hits ahead, the two ports take at least 1.86 hits per cycle together, counted over
+512 cycles after 64 cycles of warm-up.
 
 Register port
 ~~~~~~~~~~~~~
@@ -204,8 +214,8 @@ Core reset alone (``rst_n`` low, ``reg_rst_n`` high):
 * Hits and pages inside the unit are dropped. A warp in the middle of its beats is cut off and
   its remaining beats are never sent.
 * ``hit*_ready`` and ``warp*_valid`` are low from the first edge of ``clk`` after ``rst_n`` falls.
-  ``hit*_ready`` stays low after ``rst_n`` rises until every partition reports reset done, at most
-  32 cycles later.
+  ``hit*_ready`` stays low after ``rst_n`` rises until every partition reports reset done, and
+  rises at the tenth rising edge of ``clk`` after ``rst_n`` rises.
 * Registers return to their reset values.
 * A register transfer that overlaps the core reset always completes with one ``reg_ack``. When
   the core performed it just before the reset, ``reg_ack`` may rise while ``rst_n`` is still low;
