@@ -33,7 +33,7 @@ signoff_step() {
 }
 
 # FUNCTION
-signoff_step top-function run signoff/hsr_top.toml --only lock,design,bench
+signoff_step top-function run signoff/hsr_top.toml --only lock,design,bench,coverage,mutants
 signoff_step partition-function run signoff/hsr_partition.toml --only lock,design
 
 # PARTITION THROUGH PLACEMENT
