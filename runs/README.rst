@@ -64,3 +64,14 @@ one, gives the paths, the cause and what followed.
      - 37,844
      - 7,490 (53.6% utilization)
      - `P2, P3 <p2_p3_partition_buckets_outline.rst>`_
+   * - P4
+     - partition
+     - final, M5 straps 0.216 um every 5.4 um, hold margin 10 ps
+     - +36.8
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 39,940
+     - 7,660 (54.3% utilization)
+     - `P4 <p4_partition_grid_hold.rst>`_

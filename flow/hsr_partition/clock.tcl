@@ -27,7 +27,7 @@ estimate_parasitics -placement
 flow_report_scenes $scenes $reports/cts_before_repair
 repair_design
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 flow_check_taps $tap_master 30.0 $reports/cts_taps.rpt

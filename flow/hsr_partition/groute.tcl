@@ -18,7 +18,7 @@ flow_report_scenes $scenes $reports/groute_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -36,12 +36,19 @@ set clock_max_slew 65               ;# ps at the slow corner, under 60 at the ty
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
 
 # POWER
-# M5 straps in VDD and VSS pairs, M6 straps across them as the pins for the top
-set strap_offset 5.4
-set strap_pitch 10.8
+# M5 straps in VDD and VSS pairs, M6 straps across them as the pins for the top. At a
+# 10.8 um pitch of 0.12 um straps the drop reached 0.62% at a bucket SRAM and 0.61% at a
+# clock buffer; straps of 0.216 um every 5.4 um halve the length of every M2 rail run.
+set strap_offset 2.7
+set strap_pitch 5.4
 set strap_keepout 0.6               ;# signal pins stay this far from a strap pair
 set m6_offset 2.7
 set m6_pitch 10.8
+
+# REPAIR
+# Routing and extraction moved fast-corner hold by up to 6 ps after the tree, so hold is
+# repaired with this margin (ps).
+set hold_margin 10
 
 # ROUTING
 set signal_layers M1-M6
