@@ -65,3 +65,8 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) -nospecify --timescale
 
 # $(call sim_errors,LOG): counts the simulator's error reports in a log
 sim_errors = grep -c '^ERROR' $(1) || true
+
+# LAYOUT SETTINGS
+# Settings that only the place-and-route tool's own commands can give. The top's layout
+# stages source the file and call its procedures at fixed points.
+export FLOW_TOOL_SETTINGS := tools/pnr_settings.tcl
