@@ -75,12 +75,14 @@ proc port_names {patterns} {
 
 set pin_margin 0.3
 set centre_channel [expr {$partition_columns / 2 - 1}]
+# The BIST ports meet the BIST control at the centre of the spine, and are timed at the
+# full clock rate, so they leave by the centre channel rather than the west edge.
 set_io_pin_constraint -region top:[channel_span $centre_channel $pin_margin] \
-  -pin_names [port_names {clk rst_n hit*}]
+  -pin_names [port_names {clk rst_n hit* mbist_*}]
 set_io_pin_constraint -region bottom:[channel_span $centre_channel $pin_margin] \
   -pin_names [port_names {warp*}]
 set_io_pin_constraint -region left:[format "%.3f-%.3f" [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]] \
-  -pin_names [port_names {reg_* scan_en test_mode mbist_*}]
+  -pin_names [port_names {reg_* scan_en test_mode}]
 
 # Chains 4i..4i+3 belong to partition i and leave by the nearest channel
 # mouth that the centre ports leave free.

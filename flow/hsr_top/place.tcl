@@ -296,6 +296,7 @@ puts "scan chains: [llength $lengths], top flops per chain [lindex [lsort -integ
 global_connect
 
 # REPAIR AND LEGALIZE
+puts "port buffers added by hand: [flow_buffer_ports $port_buffer]"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

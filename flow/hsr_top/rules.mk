@@ -5,15 +5,25 @@ TOP_SDCS := $(wildcard $(TOP_SDC_DIR)/*.sdc)
 TOP_RTL ?= $(PARTITION_RTL)
 PARTITION_LEF ?= $(P)/hsr_partition.lef
 PARTITION_LIB ?= $(P)/hsr_partition_ss.lib
+PARTITION_FAST_LIB ?= $(P)/hsr_partition_ff.lib
+PARTITION_LIBS := SS $(PARTITION_LIB) TT $(P)/hsr_partition_tt.lib FF $(PARTITION_FAST_LIB)
+PARTITION_GDS ?= $(P)/final.gds
 
 top_flow := flow/lib/flow.tcl flow/hsr_top/setup.tcl
 top_kit := $(TECH_LEF) $(SC_LEFS) $(call cell_libs,SS) $(PARTITION_LEF) $(PARTITION_LIB)
+top_route_flow := $(top_flow) $(FLOW_TOOL_SETTINGS)
+top_route_kit := $(top_kit) $(call cell_libs,FF) $(PARTITION_FAST_LIB) $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: hsr_top-synth hsr_top-floorplan hsr_top-place hsr_top-check hsr_top-check-selftest hsr_top-picture
+.PHONY: hsr_top-synth hsr_top-floorplan hsr_top-place hsr_top-check hsr_top-check-selftest hsr_top-picture \
+  hsr_top-cts hsr_top-groute hsr_top-route hsr_top-final
 
 hsr_top-synth: $(T)/synth.v
 hsr_top-floorplan: $(T)/floorplan.def
 hsr_top-place: $(T)/placed.def
+hsr_top-cts: $(T)/cts.def
+hsr_top-groute: $(T)/groute.def
+hsr_top-route: $(T)/routed.def
+hsr_top-final: $(T)/final.def $(T)/final.gds
 
 # SYNTHESIS
 # The partition is a Liberty cell here, so its RTL is not built.
@@ -39,10 +49,11 @@ $(T)/synth.v: $(T)/synth.stamp
 	@$(call synthesize,$(T)/logs/synth.log) || { tail -40 $(T)/logs/synth.log; exit 1; }
 
 # LAYOUT
-# Each stage reads the partition's abstract and slow view in place of the kit's macros.
-$(T)/floorplan.def $(T)/placed.def: private export BUILD_DIR := $(T)
-$(T)/floorplan.def $(T)/placed.def: private export PARTITION_LEF := $(PARTITION_LEF)
-$(T)/floorplan.def $(T)/placed.def: private export PARTITION_LIB := $(PARTITION_LIB)
+# Each stage reads the partition's abstract and timing views in place of the kit's macros.
+top_layout := $(foreach stage,floorplan placed cts groute routed final,$(T)/$(stage).def)
+$(top_layout): private export BUILD_DIR := $(T)
+$(top_layout): private export PARTITION_LEF := $(PARTITION_LEF)
+$(top_layout): private export PARTITION_LIBS := $(PARTITION_LIBS)
 
 $(T)/floorplan.stamp: FORCE | $(T)/synth.v $(PARTITION_LEF)
 	@$(STAMP) $@ $(T)/synth.v $(top_flow) flow/hsr_top/floorplan.tcl flow/hsr_top/power.tcl \
@@ -62,6 +73,67 @@ $(T)/placed.def: $(T)/place.stamp
 	@echo "placement: $(T)/logs/place.log"
 	@$(call pnr,flow/hsr_top/place.tcl,$(T)/logs/place.log) || { tail -40 $(T)/logs/place.log; exit 1; }
 	@cat $(T)/reports/place_func.summary.txt $(T)/reports/place_mbist.summary.txt
+
+# CLOCK TREE, ROUTING AND FILL
+# Each stage reads the database of the one before and hashes its DEF, which is written
+# with it.
+$(T)/cts.stamp: FORCE | $(T)/placed.def $(PARTITION_FAST_LIB)
+	@$(STAMP) $@ $(T)/placed.def $(top_route_flow) flow/hsr_top/clock.tcl \
+	  $(TOP_SDCS) $(top_route_kit) --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(T)/cts.def: $(T)/cts.stamp
+	@echo "clock tree: $(T)/logs/cts.log"
+	@$(call pnr,flow/hsr_top/clock.tcl,$(T)/logs/cts.log) || { tail -40 $(T)/logs/cts.log; exit 1; }
+	@cat $(T)/reports/cts.summary.txt $(T)/reports/cts_hierarchy.txt
+
+$(T)/groute.stamp: FORCE | $(T)/cts.def
+	@$(STAMP) $@ $(T)/cts.def $(top_route_flow) flow/hsr_top/groute.tcl \
+	  $(TOP_SDCS) $(top_route_kit) --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(T)/groute.def: $(T)/groute.stamp
+	@echo "global route: $(T)/logs/groute.log"
+	@$(call pnr,flow/hsr_top/groute.tcl,$(T)/logs/groute.log) || { tail -40 $(T)/logs/groute.log; exit 1; }
+	@cat $(T)/reports/groute.summary.txt $(T)/reports/groute_hierarchy.txt
+
+$(T)/route.stamp: FORCE | $(T)/groute.def
+	@$(STAMP) $@ $(T)/groute.def $(top_route_flow) flow/hsr_top/route.tcl \
+	  $(TOP_SDCS) $(top_route_kit) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(T)/routed.def: $(T)/route.stamp
+	@echo "detailed route: $(T)/logs/route.log"
+	@$(call pnr,flow/hsr_top/route.tcl,$(T)/logs/route.log) || { tail -40 $(T)/logs/route.log; exit 1; }
+	@cat $(T)/reports/route.summary.txt $(T)/reports/route_hierarchy.txt
+
+# Sign-off times the final layout at the typical corner too, so that view is brought up
+# to date here.
+$(T)/final.stamp: FORCE | $(T)/routed.def $(P)/hsr_partition_tt.lib
+	@$(STAMP) $@ $(T)/routed.def $(top_flow) flow/hsr_top/final.tcl $(top_kit) \
+	  --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(T)/final.def: $(T)/final.stamp
+	@echo "fill and final netlist: $(T)/logs/final.log"
+	@$(call pnr,flow/hsr_top/final.tcl,$(T)/logs/final.log) || { tail -40 $(T)/logs/final.log; exit 1; }
+	@tail -1 $(T)/reports/final_cells.rpt
+
+# GDS
+# As for the partition, with the partition's own GDS among the layouts that fill the
+# cells of the DEF. Every hsr_partition instance then takes that cell whole.
+$(T)/final.gds: $(T)/final.def $(KLAYOUT_TECH) $(CELL_GDS) $(PARTITION_GDS) flow/hsr_top/merge_gds.py
+	@sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(PARTITION_LEF),<lef-files>$(lef)</lef-files>)#' \
+	  $(KLAYOUT_TECH) > $(T)/final.lyt
+	@echo "GDS merge: $(T)/logs/gds.log"
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hsr_top -rd in_def=$(T)/final.def \
+	  -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(T)/final.lyt \
+	  -rd out_file=$(T)/final.tmp.gds -rm $(FLOW_HOME)/util/def2stream.py > $(T)/logs/gds.log 2>&1 \
+	  || { tail -20 $(T)/logs/gds.log; exit 1; }
+	@! grep -q "ERROR\|WARNING.*\(not found\|Could not\)" $(T)/logs/gds.log || { grep "ERROR\|WARNING" $(T)/logs/gds.log | head; exit 1; }
+	@python3 flow/hsr_top/merge_gds.py $(T)/final.tmp.gds $(T)/final.joined.gds --top hsr_top \
+	  --partition-gds $(PARTITION_GDS) --partition hsr_partition --instances 8 \
+	  $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) >> $(T)/logs/gds.log 2>&1 || { tail -20 $(T)/logs/gds.log; exit 1; }
+	@tail -1 $(T)/logs/gds.log
+	@rm $(T)/final.tmp.gds
+	@mv $(T)/final.joined.gds $@
 
 # FLOORPLAN CHECK
 check_floorplan = python3 scripts/check_floorplan.py --tech-lef $(TECH_LEF) \
