@@ -221,6 +221,7 @@ doc/images/hsr_partition_placed.png: $(P)/placed.def flow/lib/picture.tcl
 -include flow/hsr_top/rules.mk
 
 include flow/scan.mk
+include flow/signoff.mk
 
 # LANDING CHECKS
 .PHONY: ci

@@ -1,0 +1,178 @@
+Waverly-HSR own sign-off checks
+===============================
+
+The sign-off command judges each level on its own: the partition against its port budgets, and the
+top against the partition's timing view. Several targets of the specification fall between the two
+levels or are not measured there at all. We check those with our own scripts, which read the final
+layouts and sign-off's outputs and judge them against the figures below. Every script prints one
+``PASS`` or ``FAIL`` line per item and a count at the end, and exits non-zero on any failure. An
+input that is missing or cannot be read fails the items that need it.
+
+Running
+-------
+
+``make signoff`` takes a clean checkout to a signed-off design, one step after another:
+
+#. the partition to its final layout and views (``hsr_partition-final``, ``hsr_partition-views``),
+#. the top to its final layout and GDS (``hsr_top-final``),
+#. sign-off of the partition, then of the top (``signoff/hsr_partition.toml``, ``signoff/hsr_top.toml``),
+#. the own checks and their self-test (``own-checks``, ``own-checks-selftest``),
+#. the floorplan check (``hsr_top-check``), the scan shift checks (``scan-check-partition``,
+   ``scan-check-top``) and the reset X check (``xcheck``).
+
+Every step runs even when one before it has failed, and the target ends with a count of passed and
+failed steps. A sign-off run counts as passed only on ``SIGNOFF PASS``. ``SIGNOFF OPEN`` exits 0,
+but it leaves items on the pending list, so the step fails here. Logs are in
+``build/own-checks/signoff/``.
+
+``make own-checks`` runs only the own checks, on whatever layouts and sign-off outputs exist, and
+``make own-checks-selftest`` runs them on the bad inputs in ``tests/cases/targets``. Nothing is
+rebuilt by either.
+
+Layout targets
+--------------
+
+``scripts/check_targets.py`` reads the final DEF of both levels (header, rows and components only)
+with the kit's LEF files and the partition's abstract.
+
+=====================  ================================================  ===================
+item                   measure                                           pass
+=====================  ================================================  ===================
+partition utilization  standard cells and taps plus SRAMs over the       53.5% to 54.5%
+                       core, fill left out, on the final partition
+channels               gap between neighbouring partitions in a row      above 0, at most
+                                                                         12 um
+outline                width over height of the top's die                4.5 to 5.5
+partition SLVT         cells whose master ends in ``_SL``, over all      at most 25%
+                       cells without fill and taps
+top SLVT               as above, for the top's own cells                 at most 25%
+cell count             8 x partition + top, cells without fill and       reported against
+                       taps                                              225,000
+=====================  ================================================  ===================
+
+The core is the box around the rows and the macros, which is the 270.97 x 92.34 um set by the
+partition's floorplan. Fill is every cell of LEF class ``CORE SPACER``, so decap cells would count
+as fill too. The flow places none.
+
+The utilization band is half a point either side of the specification's 54%. Half a point is
+about 125 um2 of the 25,022 um2 core, 1.7% of the partition's standard cells and taps. Two routed
+runs of one netlist in one outline differed by 0.7% of that area (runs P2 and P3, 7,543 and
+7,490 um2), and one row of height moves utilization by 0.16 point, so an outline derived for 54%
+lands inside the band. A result outside it means the outline should be derived again.
+
+The cell count is an estimate from the plan, not a requirement, so it fails only when a layout
+cannot be read.
+
+Flat timing
+-----------
+
+``scripts/check_flat_timing.py`` times the top with all eight partitions as one flat design, in
+every mode (``func``, ``scan_shift``, ``mbist``) at SS and FF, one OpenROAD session per mode and
+corner as sign-off does. Each session reads the kit's LEF and Liberty files, both final netlists
+and the SPEF files, links the top flat, sets ``clock_tree_built`` and reads the top's constraints
+for the mode (``constraints/hsr_top/MODE.sdc``).
+
+==================  ===============================================================  ============
+item                measure                                                          pass
+==================  ===============================================================  ============
+parasitics          loaded drivers whose net has no parasitics or only part of       none
+                    them
+clocked registers   registers without a clock arrival                                none
+setup, hold         worst and total negative slack, failing endpoints                WNS >= 0
+skew                spread of the clock's arrival over every register of the top     at most
+                    and the partitions together, midway between early and late       100 ps
+clock-path slew     clock pins above the lowest ``set_max_transition -clock_path``   none
+                    in ``constraints/``
+==================  ===============================================================  ============
+
+Skew is judged for each clock that reaches registers at both levels, which is ``clk``. The spread
+of ``reg_clk`` is printed as well.
+
+We link the design flat because the timer takes a net's parasitics only from the level of its
+driver. Linked with the partitions as hierarchy and each SPEF read under its instance, a net that
+crosses a partition pin keeps only one side. For a partition output, that side is the short wire
+from the output register to the pin, and the spine wire beyond it is lost. We saw this on a small
+case, where 5 kohm and 80 fF on the top side of a partition output left the arrival at the top
+register unchanged. The script therefore writes the SPEF files again before the sessions:
+
+* each partition copy gets the partition's SPEF with every name placed under its instance,
+  without the port nets,
+* the top's SPEF gets, at every partition pin, the partition's port net joined in at the pin, so
+  that each crossing net is one network from driver to every load,
+* coupling capacitors to a node that has another name in the flat design (a partition pin, or a
+  port net inside the partition) are written as grounded ones, which is how the timer treats every
+  coupling capacitor here.
+
+The top's constraints name no SRAM, so the session repeats the partition's 10% derate on
+``fakeram_256x128`` and ``fakeram7_64x256``. The timer passes no clock edge through an ICG cell
+whose enable or test enable is held at 1, as ``test_mode`` is in ``scan_shift``, so the sessions
+read a copy of the kit's sequential libraries without the condition on the ICG's clock arc. The copy
+is written to the work folder.
+
+Parasitics come from sign-off's own export and extraction of a level (``layout/final.v`` and
+``parasitics/CORNER.spef``) when its run is newer than the level's final DEF. Otherwise the script
+extracts the final DEF itself with OpenROAD's ``extract_parasitics`` and the kit's rules, and writes
+the netlist from the same session. Sign-off sets its own via resistances before it extracts, and our
+extraction does not, so a result on our own extraction is a preview. The script prints which source
+each level used.
+
+A session holds about 8 GB and takes about 10 minutes. ``FLAT_JOBS`` (2 by default) sets how many
+run at once.
+
+IR drop
+-------
+
+``scripts/check_ir.py`` adds the two levels' static drop for each partition copy, per rail. It reads
+sign-off's IR output of both runs: ``ir/NET.voltage.csv``, the voltage at every cell and macro
+supply terminal, and ``ir/NET.log`` for the supply voltage. The partition's worst drop is the
+largest over its own file. The top's drop at a copy is the largest over the top's terminals that
+lie inside that copy's outline, taken from the top's final DEF. Ground bounce counts as drop, and
+both rails are taken as a share of the supply. Sign-off's output of a level must be newer than the
+level's final DEF, or it belongs to an earlier layout and its items fail.
+
+================================  =======================
+item                              pass
+================================  =======================
+partition, per rail               at most 0.6%
+top at each copy, per rail        at most 1.8%, and with
+                                  the partition's drop at
+                                  most 2.4%
+================================  =======================
+
+These are the shares at the workload's power from the specification, section Layers, power and IR.
+
+Clock-path slew
+---------------
+
+No constraint file sets ``set_max_transition -clock_path``, so the check prints that it does not
+apply, with that reason, and passes. Clock pins then have only the Liberty limits, which sign-off's
+electrical check judges. Once a file sets such a limit, every flat session measures the clock pins
+against it. The timer does not apply the clock-path limit in these sessions, so the session sets
+the same value on the whole design and counts only violators on clock pins.
+
+Self-test
+---------
+
+``make own-checks-selftest`` runs each script on a good case, which must pass, and on bad cases,
+which must fail on exactly the items in their lists. The flat cases are two-register netlists of
+``hsr_top`` with two copies of a one-register ``hsr_partition``, linked with the kit's cells.
+
+======================  =================================================  ========================
+case                    fault                                              planned failures
+======================  =================================================  ========================
+``targets_bad``         62% utilization, half the cells SLVT at both       utilization, channels,
+                        levels, a 13 um channel, a 6.45 to 1 outline       outline, both SLVT items
+``targets_broken``      partition DEF cut off inside its components        partition layout, and
+                                                                           every item that needs it
+``flat_bad``            four hold buffers on one partition's clock, a      every item of ``func`` at
+                        register clocked by a tie cell, a net left out     SS and FF
+                        of the SPEF, a 60 ps clock, a 1 ps clock-path
+                        limit
+``flat_missing``        the top's SPEF is missing                          inputs
+``ir_bad``              5 mV in the partition on VSS, 20 mV at one copy    partition VSS, that copy
+                        on VDD                                             on VDD
+``ir_broken``           a short line in the partition's VDD file           partition VDD, every
+                                                                           copy on VDD
+``ir_stale``            the partition's IR output older than its layout    partition supply, and
+                                                                           every item that needs it
+======================  =================================================  ========================

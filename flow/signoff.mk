@@ -1,0 +1,153 @@
+# OWN SIGN-OFF CHECKS
+O ?= build/own-checks
+SIGNOFF_OUT := build/signoff
+SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+OWN_LEFS = $(TECH_LEF) $(SC_LEFS) $(SLVT_LEF) $(MACRO_LEFS)
+TARGET_CASES := tests/cases/targets
+FLAT_CORNERS := SS FF
+FLAT_JOBS ?= 2
+
+.PHONY: signoff own-checks own-checks-selftest own-targets own-flat-timing own-ir
+
+# LAYOUT TARGETS
+# $(call check_targets,PARTITION_LEF,PARTITION_DEF,TOP_DEF)
+check_targets = python3 scripts/check_targets.py $(foreach lef,$(OWN_LEFS),--lef $(lef)) \
+  --partition-lef $(1) --partition-def $(2) --top-def $(3)
+
+own_targets = $(call check_targets,$(PARTITION_LEF),$(P)/final.def,$(T)/final.def)
+
+own-targets:
+	@$(own_targets)
+
+# FLAT TIMING
+# A level is timed from sign-off's netlist and SPEF when its run is newer than the
+# level's final layout, and otherwise from an extraction of that layout.
+flat_libs = $(foreach corner,$(FLAT_CORNERS),$(foreach lib,$(call cell_libs,$(corner)) $(MACRO_LIBS),--liberty $(corner) $(lib)))
+
+# $(call flat_level,NAME,BUILD,OPTION)
+flat_level = $(if $(shell test $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef -nt $(2)/final.def \
+  && test -f $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef && test -f $(SIGNOFF_OUT)/$(1)/layout/final.v && echo signoff),\
+  --$(3)-netlist $(SIGNOFF_OUT)/$(1)/layout/final.v \
+  $(foreach corner,$(FLAT_CORNERS),--$(3)-spef $(corner) $(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef),\
+  --$(3)-layout $(2)/final.def)
+
+# $(call check_flat_timing,LEVELS,SDC_DIR,CONSTRAINTS,WORK,OPTIONS)
+check_flat_timing = python3 scripts/check_flat_timing.py $(1) --sdc-dir $(2) --constraints $(3) --work $(4) \
+  --corners $(FLAT_CORNERS) $(flat_libs) $(foreach lef,$(OWN_LEFS),--lef $(lef)) \
+  --extraction-rules $(PLATFORM_DIR)/rcx_patterns.rules --partition-lef $(PARTITION_LEF) --jobs $(FLAT_JOBS) $(5)
+
+own_flat_timing = $(call check_flat_timing,$(call flat_level,hsr_partition,$(P),partition) \
+  $(call flat_level,hsr_top,$(T),top),$(TOP_SDC_DIR),constraints,$(O)/flat)
+
+own-flat-timing:
+	@mkdir -p $(O)
+	@$(own_flat_timing)
+
+# IR DROP
+# Sign-off's IR output must be newer than the level's final layout.
+# $(call check_ir,PARTITION_IR,TOP_IR,TOP_DEF,PARTITION_LEF,OPTIONS)
+check_ir = python3 scripts/check_ir.py --partition-ir $(1) --top-ir $(2) --top-def $(3) --partition-lef $(4) \
+  $(foreach lef,$(OWN_LEFS),--lef $(lef)) $(5)
+
+own_ir = $(call check_ir,$(SIGNOFF_OUT)/hsr_partition/ir,$(SIGNOFF_OUT)/hsr_top/ir,$(T)/final.def,$(PARTITION_LEF),\
+  --partition-layout $(P)/final.def --top-layout $(T)/final.def)
+
+own-ir:
+	@$(own_ir)
+
+# ALL OWN CHECKS
+# Every check runs on what exists, and a missing input fails its items.
+own-checks:
+	@mkdir -p $(O)
+	@echo "== layout targets"; $(own_targets) | tee $(O)/targets.log
+	@echo "== flat timing"; $(own_flat_timing) | tee $(O)/flat_timing.log
+	@echo "== IR drop"; $(own_ir) | tee $(O)/ir.log
+	@status=0; \
+	for check in targets flat_timing ir; do \
+	  grep -q '^check_[a-z_]*: [0-9]* passed, 0 failed' $(O)/$$check.log || status=1; \
+	done; \
+	passed=$$(cat $(O)/targets.log $(O)/flat_timing.log $(O)/ir.log | grep -c '^PASS'); \
+	failed=$$(cat $(O)/targets.log $(O)/flat_timing.log $(O)/ir.log | grep -c '^FAIL'); \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$status -eq 0 -a $$failed -eq 0
+
+# SELF-TEST
+# A good case must pass and each bad case must fail on exactly the items that its list
+# names, so that a crash or a missing input is not taken for the planned failure.
+# $(call own_case,NAME,EXPECTED,COMMAND): EXPECTED empty for a case that must pass
+define own_case
+	log=$(O)/selftest/$(1).log; \
+	$(3) > $$log 2>&1; status=$$?; \
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $$log | sort > $(O)/selftest/$(1).found; \
+	if [ -z "$(2)" ]; then sort /dev/null > $(O)/selftest/$(1).expected; else sort $(2) > $(O)/selftest/$(1).expected; fi; \
+	if [ -z "$(2)" ] && [ $$status -ne 0 ]; then \
+	  cat $$log; echo "case $(1): the good case failed"; failed=$$((failed + 1)); \
+	elif [ -n "$(2)" ] && [ $$status -eq 0 ]; then \
+	  cat $$log; echo "case $(1): the bad case passed"; failed=$$((failed + 1)); \
+	elif ! diff $(O)/selftest/$(1).expected $(O)/selftest/$(1).found; then \
+	  cat $$log; echo "case $(1): failed on other items than planned"; failed=$$((failed + 1)); \
+	else \
+	  echo "case $(1): $$(if [ -n "$(2)" ]; then echo "planned failure, $$(tr '\n' ',' < $(O)/selftest/$(1).found | sed 's/,$$//; s/,/, /g')"; else echo passed; fi)"; \
+	  passed=$$((passed + 1)); \
+	fi
+endef
+
+FLAT_CASES := $(TARGET_CASES)/flat
+flat_case = $(call check_flat_timing,--top-netlist $(FLAT_CASES)/$(1)_top.v \
+  $(foreach corner,$(FLAT_CORNERS),--top-spef $(corner) $(FLAT_CASES)/$(2).spef) \
+  --partition-netlist $(FLAT_CASES)/partition.v \
+  $(foreach corner,$(FLAT_CORNERS),--partition-spef $(corner) $(FLAT_CASES)/partition.spef),\
+  $(FLAT_CASES)/$(3)_sdc,$(FLAT_CASES)/$(3)_sdc,$(O)/selftest/flat_$(4),--instances 2 --modes func)
+
+own-checks-selftest:
+	@rm -rf $(O)/selftest && mkdir -p $(O)/selftest
+	@passed=0; failed=0; \
+	$(call own_case,targets_good,,$(call check_targets,$(TARGET_CASES)/partition.lef,$(TARGET_CASES)/good_partition.def,$(TARGET_CASES)/good_top.def)); \
+	$(call own_case,targets_bad,$(TARGET_CASES)/bad_failures.txt,$(call check_targets,$(TARGET_CASES)/partition.lef,$(TARGET_CASES)/bad_partition.def,$(TARGET_CASES)/bad_top.def)); \
+	$(call own_case,targets_broken,$(TARGET_CASES)/broken_failures.txt,$(call check_targets,$(TARGET_CASES)/partition.lef,$(TARGET_CASES)/broken_partition.def,$(TARGET_CASES)/good_top.def)); \
+	$(call own_case,flat_good,,$(call flat_case,good,good_top,good,good)); \
+	$(call own_case,flat_bad,$(FLAT_CASES)/bad_failures.txt,$(call flat_case,bad,bad_top,bad,bad)); \
+	$(call own_case,flat_missing,$(FLAT_CASES)/missing_failures.txt,$(call flat_case,good,missing_top,good,missing)); \
+	$(call own_case,ir_good,,$(call check_ir,$(TARGET_CASES)/ir/good/partition,$(TARGET_CASES)/ir/good/top,$(TARGET_CASES)/good_top.def,$(TARGET_CASES)/partition.lef)); \
+	$(call own_case,ir_bad,$(TARGET_CASES)/ir/bad_failures.txt,$(call check_ir,$(TARGET_CASES)/ir/bad/partition,$(TARGET_CASES)/ir/bad/top,$(TARGET_CASES)/good_top.def,$(TARGET_CASES)/partition.lef)); \
+	$(call own_case,ir_broken,$(TARGET_CASES)/ir/broken_failures.txt,$(call check_ir,$(TARGET_CASES)/ir/broken/partition,$(TARGET_CASES)/ir/broken/top,$(TARGET_CASES)/good_top.def,$(TARGET_CASES)/partition.lef)); \
+	cp -r $(TARGET_CASES)/ir/good $(O)/selftest/ir_stale && touch $(O)/selftest/ir_stale/partition.def \
+	  && touch -d 2000-01-01 $(O)/selftest/ir_stale/partition/*; \
+	$(call own_case,ir_stale,$(TARGET_CASES)/ir/stale_failures.txt,$(call check_ir,$(O)/selftest/ir_stale/partition,$(O)/selftest/ir_stale/top,$(TARGET_CASES)/good_top.def,$(TARGET_CASES)/partition.lef,--partition-layout $(O)/selftest/ir_stale/partition.def)); \
+	echo "own checks self-test: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# SIGN-OFF
+# Builds both levels to GDS, runs sign-off on the partition and then on the top, one at a
+# time, and then every own check. A step that fails does not stop the ones after it. A
+# sign-off run counts as passed only on SIGNOFF PASS, since OPEN leaves items pending.
+signoff:
+	@mkdir -p $(O)/signoff && rm -f $(O)/signoff/*.log
+	@passed=0; failed=0; failures=""; \
+	step() { \
+	  name=$$1; shift; log=$(O)/signoff/$$name.log; start=$$(date +%s); \
+	  echo "== $$name: $$*"; \
+	  if "$$@" > $$log 2>&1; then \
+	    passed=$$((passed + 1)); echo "   passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$name"; \
+	    echo "   FAILED in $$(( $$(date +%s) - start )) s, last lines of $$log:"; tail -25 $$log | sed 's/^/   | /'; \
+	  fi; \
+	}; \
+	verdict() { \
+	  signoff run "$$1"; \
+	  case "$$(grep '^SIGNOFF' $(O)/signoff/$$2.log | tail -1)" in "SIGNOFF PASS"*) true ;; *) false ;; esac; \
+	}; \
+	step partition-build $(MAKE) --no-print-directory hsr_partition-final hsr_partition-views; \
+	step top-build $(MAKE) --no-print-directory hsr_top-final; \
+	step partition-signoff verdict signoff/hsr_partition.toml partition-signoff; \
+	step top-signoff verdict signoff/hsr_top.toml top-signoff; \
+	step own-checks $(MAKE) --no-print-directory own-checks; \
+	step own-checks-selftest $(MAKE) --no-print-directory own-checks-selftest; \
+	step floorplan-check $(MAKE) --no-print-directory hsr_top-check; \
+	step scan-partition $(MAKE) --no-print-directory scan-check-partition; \
+	step scan-top $(MAKE) --no-print-directory scan-check-top; \
+	step reset-xcheck $(MAKE) --no-print-directory xcheck; \
+	echo; \
+	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

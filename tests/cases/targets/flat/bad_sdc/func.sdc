@@ -1,0 +1,7 @@
+create_clock -name clk -period 60 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_input_delay -clock clk 10 [get_ports in]
+set_output_delay -clock clk 10 [get_ports out]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition 1 -clock_path [get_clocks clk]

@@ -1,0 +1,6 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_input_delay -clock clk 100 [get_ports in]
+set_output_delay -clock clk 100 [get_ports out]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]

@@ -1,0 +1,20 @@
+module hsr_top (clk, in, out);
+  input clk;
+  input in;
+  output out;
+  wire clk_root;
+  wire clk_late;
+  wire launch_n;
+  wire launch;
+  wire middle;
+  wire last;
+  wire capture_n;
+  BUFx4_ASAP7_75t_R u_clock (.A(clk), .Y(clk_root));
+  DFFHQNx1_ASAP7_75t_R r_launch (.CLK(clk_root), .D(in), .QN(launch_n));
+  INVx1_ASAP7_75t_R u_launch (.A(launch_n), .Y(launch));
+  hsr_partition u_partition_0 (.clk(clk_root), .d(launch), .q(middle));
+  hsr_partition u_partition_1 (.clk(clk_late), .d(middle), .q(last));
+  DFFHQNx1_ASAP7_75t_R r_capture (.CLK(clk_root), .D(last), .QN(capture_n));
+  INVx1_ASAP7_75t_R u_capture (.A(capture_n), .Y(out));
+  BUFx4_ASAP7_75t_R u_clock_late (.A(clk_root), .Y(clk_late));
+endmodule
