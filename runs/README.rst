@@ -75,3 +75,14 @@ one, gives the paths, the cause and what followed.
      - 39,940
      - 7,660 (54.3% utilization)
      - `P4 <p4_partition_grid_hold.rst>`_
+   * - P5
+     - partition
+     - final, signal routing M2 to M6
+     - +60.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - see P4
+     - 54.2% utilization
+     - `P5 <p5_partition_m1_patches.rst>`_

@@ -51,7 +51,7 @@ set m6_pitch 10.8
 set hold_margin 10
 
 # ROUTING
-set signal_layers M1-M6
+set signal_layers M2-M6               ;# M1 holds the cell pins and rails; router patches on M1 broke V0 widths
 set clock_layers M5-M6              ;# trunks of the tree
 set pin_layer M5
 
