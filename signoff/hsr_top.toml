@@ -1,4 +1,4 @@
-include = "signoff/hsr_top.limits.toml"
+include = ["signoff/hsr_top.limits.toml", "signoff/hsr_top_bumps.toml"]
 design = "design.json"
 
 [files]
