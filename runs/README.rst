@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per layout run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C)
+One row per layout run that decided something, and one per whole sign-off run. ``signoff.csv``
+holds the figures of the last recorded sign-off run of each level, and ``signoff/`` a short excerpt
+of its report. Slacks are at the slow corner (SS, 0.63 V, 100 C)
 with 5% derates and 30 ps setup uncertainty; before the clock tree they use ideal clocks. Area is
 the standard-cell area with taps; utilization counts the macros too. A run's record, where it has
 one, gives the paths, the cause and what followed.
@@ -86,3 +88,14 @@ one, gives the paths, the cause and what followed.
      - see P4
      - 54.2% utilization
      - `P5 <p5_partition_m1_patches.rst>`_
+   * - SP1
+     - partition
+     - whole sign-off on P5, commit ``8467488``: SIGNOFF PASS, 27 checks
+     - +66.4 (all modes and corners)
+     - 0
+     - +8.5
+     - 0
+     - 0 (56 windows)
+     - 39,733
+     - 7,555 (54.2% utilization)
+     - `excerpt <signoff/hsr_partition.txt>`_
