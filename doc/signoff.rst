@@ -176,3 +176,26 @@ case                    fault                                              plann
 ``ir_stale``            the partition's IR output older than its layout    partition supply, and
                                                                            every item that needs it
 ======================  =================================================  ========================
+
+Known weaknesses
+----------------
+
+These were found by reasoning, by a probe or by a test's author, and no check fails on them yet.
+
+* The directory's timeout has a branch for a bucket whose stamp wraps, after about 131,000 cycles
+  open with the timeout off and then switched on. No testbench run reaches it, since it would take
+  most of the runs' time budget.
+* Eight mutants survive at the two levels. For each, the testbench's author found from the RTL why
+  it changes no output (for example a free-page list that never runs dry, since at most 29 of 64
+  pages are ever held); sign-off's own analysis could not prove this on a design of this size.
+* A register transfer that overlaps a core reset may be performed twice, and ``reg_ack`` may rise
+  while the core is in reset. The interface note states both; software rewrites the registers after
+  a core reset.
+* Registers behind a clock gate keep their value only through the gate. With ``test_mode`` high the
+  gates are open, so traffic must not run in test mode. Only scan shift and BIST use it.
+* The BIST engine compares the SRAMs' read data without first registering it at full width. Its
+  paths meet timing in sign-off, with the SRAMs' typical-only views.
+* The scan shift simulation is timing-free. Lock-up latch hold and the ``scan_en`` tree are judged
+  only by static timing in ``scan_shift``.
+* SRAM power and the SRAMs' timing come from typical-only views and the specification's fixed
+  figures, so power, IR drop and every path through an SRAM are estimates.
