@@ -313,7 +313,8 @@ def layer_index(layers, name):
 # SETTINGS
 
 def read_setting(path, name):
-    pattern = re.compile(r"^\s*set\s+" + re.escape(name) + r"\s+(\S+)\s*$")
+    # A Tcl comment may follow the value after a semicolon.
+    pattern = re.compile(r"^\s*set\s+" + re.escape(name) + r"\s+([^\s;]+)\s*(;\s*#.*)?$")
     with open(path) as stream:
         for line in stream:
             match = pattern.match(line)
