@@ -15,7 +15,7 @@ top_route_flow := $(top_flow) $(FLOW_TOOL_SETTINGS)
 top_route_kit := $(top_kit) $(call cell_libs,FF) $(PARTITION_FAST_LIB) $(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: hsr_top-synth hsr_top-floorplan hsr_top-place hsr_top-check hsr_top-check-selftest hsr_top-picture \
-  hsr_top-cts hsr_top-groute hsr_top-route hsr_top-final
+  hsr_top-cts hsr_top-groute hsr_top-route hsr_top-eco hsr_top-final
 
 hsr_top-synth: $(T)/synth.v
 hsr_top-floorplan: $(T)/floorplan.def
@@ -23,6 +23,7 @@ hsr_top-place: $(T)/placed.def
 hsr_top-cts: $(T)/cts.def
 hsr_top-groute: $(T)/groute.def
 hsr_top-route: $(T)/routed.def
+hsr_top-eco: $(T)/eco.def
 hsr_top-final: $(T)/final.def $(T)/final.gds
 
 # SYNTHESIS
@@ -50,7 +51,7 @@ $(T)/synth.v: $(T)/synth.stamp
 
 # LAYOUT
 # Each stage reads the partition's abstract and timing views in place of the kit's macros.
-top_layout := $(foreach stage,floorplan placed cts groute routed final,$(T)/$(stage).def)
+top_layout := $(foreach stage,floorplan placed cts groute routed eco final,$(T)/$(stage).def)
 $(top_layout): private export BUILD_DIR := $(T)
 $(top_layout): private export PARTITION_LEF := $(PARTITION_LEF)
 $(top_layout): private export PARTITION_LIBS := $(PARTITION_LIBS)
@@ -105,10 +106,22 @@ $(T)/routed.def: $(T)/route.stamp
 	@$(call pnr,flow/hsr_top/route.tcl,$(T)/logs/route.log) || { tail -40 $(T)/logs/route.log; exit 1; }
 	@cat $(T)/reports/route.summary.txt $(T)/reports/route_hierarchy.txt
 
+# TIMING ECO
+$(T)/eco.stamp: FORCE | $(T)/routed.def
+	@$(STAMP) $@ $(T)/routed.def $(top_route_flow) flow/hsr_top/eco.tcl \
+	  $(TOP_SDCS) $(top_route_kit) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(T)/eco.def: $(T)/eco.stamp
+	@echo "timing ECO: $(T)/logs/eco.log"
+	@$(call pnr,flow/hsr_top/eco.tcl,$(T)/logs/eco.log) || { tail -40 $(T)/logs/eco.log; exit 1; }
+	@grep "^cells added\|^nets rerouted" $(T)/reports/eco_changes.rpt
+	@cat $(T)/reports/eco.summary.txt $(T)/reports/eco_hierarchy.txt
+
 # Sign-off times the final layout at the typical corner too, so that view is brought up
 # to date here.
-$(T)/final.stamp: FORCE | $(T)/routed.def $(P)/hsr_partition_tt.lib
-	@$(STAMP) $@ $(T)/routed.def $(top_flow) flow/hsr_top/final.tcl $(top_kit) \
+$(T)/final.stamp: FORCE | $(T)/eco.def $(P)/hsr_partition_tt.lib
+	@$(STAMP) $@ $(T)/eco.def $(top_flow) flow/hsr_top/final.tcl $(top_kit) \
 	  --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
 $(T)/final.def: $(T)/final.stamp
