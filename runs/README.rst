@@ -99,3 +99,14 @@ one, gives the paths, the cause and what followed.
      - 39,733
      - 7,555 (54.2% utilization)
      - `excerpt <signoff/hsr_partition.txt>`_
+   * - T4
+     - top
+     - final with ECO, 1,123.5 x 224.9 um
+     - +39.3 (func, SS)
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 38,274
+     - 6,132 own cells
+     - `T2 to T4 <t2_t4_top_route_eco.rst>`_
