@@ -124,8 +124,10 @@ during the RTL.
      - No limit on clock insertion: 250 ps in the top and 150 ps in a partition use up the warp
        ports' output budget after both trees are built.
      - serious
-     - Port budgets count from the mean clock arrival at the registers, and the insertion delay is
-       capped at 300 ps at the slow corner, 180 ps of it in a partition.
+     - Port budgets count from the mean clock arrival at the registers, so insertion is not spent
+       from them; the insertion delay is still capped at 300 ps at the slow corner, 180 ps of it in
+       a partition. Not met yet: the partition's tree is 193 ps mean and the top's registers see
+       about 540 ps, both listed as open.
      - clock tree reports at both levels; port timing in sign-off
    * - S6
      - Ten accepted hits wait in an ingress FIFO when the flush command arrives on its own path;
