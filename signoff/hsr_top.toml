@@ -45,6 +45,16 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["scan_shift", "mbist"]
 reason = "in scan_shift hsr_reset_sync passes the pin reset straight to the reset tree for the tester; in mbist the held mbist_mode pin turns the mode registers into copies of the synchronized reset, which the structural rule takes for a second synchronizer"
 
+# Chains are stitched by location, so some end on a register-port flip-flop, whose value then
+# shows on scan_out in every mode. The port is read only in scan shift, where the two clocks are
+# timed as related.
+[[crossing]]
+scheme = "other"
+from = ["u_register_block.*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "scan chain ends: scan_out carries the last flip-flop of its chain, and is read only in scan shift, where clk and reg_clk are related"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_block.req_level", "u_register_block.ack_level"]
@@ -67,3 +77,13 @@ reason = "scan chains are stitched after placement; the RTL declares the scan po
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes between clk and reg_clk flip-flops, open while the clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register is 16 bits or read-only, so the upper half of the write data names no register (the interface note's register map)"

@@ -37,6 +37,49 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [eco_net_pins $net]
 }
 
+# DANGLING BUFFERS
+# Repair at placement leaves a few chains of buffers whose first input has no driver and
+# whose last output drives nothing, which the netlist check reports as undriven. They carry
+# no signal, so they go with their nets, starting from the undriven end.
+proc eco_net_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set dangling 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && [eco_net_driven $input]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    foreach net [list $input $output] {
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr dangling
+    set found 1
+  }
+}
+puts "dangling buffers removed: $dangling"
+
 # HOLD REPAIR
 # A margin just under zero keeps the repair to the ends that miss. A positive one also
 # pads every end that meets hold narrowly. On the routed top the 24 misses took 30
