@@ -107,8 +107,30 @@ def main():
             elif source.cell(cell.name) is not None:
                 removed += trim_to(merged, cell, source, source.cell(cell.name))
 
+    # MIRRORED PARTITIONS
+    # The stream places each partition by its origin, where DEF places the lower-left corner
+    # of the turned outline. Mirrored about the x axis, the south row then lies one partition
+    # height below its place, so every instance is moved until its outline starts at the point
+    # that DEF gives.
+    moved = 0
+    places = []
+    for inst in list(top.each_inst()):
+        if inst.cell.name != args.partition:
+            continue
+        place = db.Point(inst.trans.disp.x, inst.trans.disp.y)
+        places.append((inst, place))
+        shift = place - inst.bbox().p1
+        if shift != db.Vector(0, 0):
+            inst.transform(db.Trans(shift))
+            moved += 1
+
     # CHECKS
     problems = []
+    for inst, place in places:
+        if inst.bbox().p1 != place:
+            problems.append(f"{args.partition} at {inst.trans} does not start at {place}")
+        if inst.bbox().left < 0 or inst.bbox().bottom < 0:
+            problems.append(f"{args.partition} at {inst.trans} lies below or left of the die")
     names = {source.cell(index).name for index in theirs.called_cells()} | {args.partition}
     problems += compare(merged, source, names, "partition")
     if partition.bbox() != theirs.bbox():
@@ -125,7 +147,7 @@ def main():
         sys.exit(f"merge_gds: {len(problems)} problems")
     merged.write(args.out)
     print(f"merge_gds: {placed} x {args.partition} as in {args.partition_gds}, {len(names)} partition "
-          f"and {len(used)} top cells checked, {removed} doubled shapes removed")
+          f"and {len(used)} top cells checked, {removed} doubled shapes removed, {moved} mirrored partitions moved to their place")
 
 
 if __name__ == "__main__":
