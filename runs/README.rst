@@ -110,3 +110,14 @@ one, gives the paths, the cause and what followed.
      - 38,274
      - 6,132 own cells
      - `T2 to T4 <t2_t4_top_route_eco.rst>`_
+   * - ST1
+     - top
+     - whole sign-off on T4, commit ``0ae481b``: SIGNOFF FAIL (lvs, gatesim, ir)
+     - +32.4 (sign-off)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - see record
+     - 38,165
+     - 6,132 own cells
+     - `ST1 <st1_top_first_signoff.rst>`_
