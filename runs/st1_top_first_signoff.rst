@@ -1,8 +1,8 @@
 ST1: the top's first whole sign-off
 ===================================
 
-Run on the top of T4 with the dangling buffers removed (commit ``0ae481b``
-), with the partition of SP1, at ``-j 4``. A first attempt at the default parallelism was
+Run on the top of T4 with the dangling buffers removed (commit ``0ae481b``), with the partition
+of SP1, at ``-j 4``. A first attempt at the default parallelism was
 stopped by the machine's memory limit after five minutes, while other jobs ran beside it.
 
 Verdict lines
