@@ -27,7 +27,8 @@ Verdict lines
     PASS  mutants      2 of 2 items passed
 
 Bench, coverage, design, equivalence, RTL match, placement, power, grid, macros, electrical, sdc,
-constrained and exceptions passed too.
+constrained and exceptions passed too. The ``drc`` check, the last to run, had not finished after
+about 70 minutes when the run was stopped, so the top's DRC is not known yet.
 
 Diagnosis and what followed
 ---------------------------
