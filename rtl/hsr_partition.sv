@@ -53,10 +53,19 @@ module hsr_partition
   // RESET
   // The reset arrives registered from the top and is registered once more here, so
   // that every unit sees it one cycle after the pin and reset_done one cycle later.
+  // The stage clears as soon as the pin falls, so that from any power-up state the
+  // units are held in reset at the first clock edge after the top's reset asserts.
   logic reset_n;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_n <= 1'b0;
+    end else begin
+      reset_n <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
     reset_done <= rst_n & reset_n;
   end
 

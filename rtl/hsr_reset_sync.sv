@@ -19,7 +19,10 @@ module hsr_reset_sync (
     end
   end
 
-  // Test mode hands the pin reset straight to the tree so that scan controls it
-  assign rst_n_out = test_mode ? rst_n_in : sync_stage2;
+  // Test mode hands the pin reset straight to the tree so that scan controls it.
+  // Written as an AND-OR rather than a mux: a low pin has already cleared sync_stage2,
+  // so the result is the same, and synthesis finds no consensus term that would pass
+  // the raw pin past test_mode in functional mode.
+  assign rst_n_out = sync_stage2 | (test_mode & rst_n_in);
 
 endmodule

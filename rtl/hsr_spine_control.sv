@@ -45,8 +45,17 @@ module hsr_spine_control
   logic [COLUMNS-1:0] column_mbist_start_q;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
+    // The reset stages clear at once and release on the clock, so that a partition
+    // never runs on its power-up state while the core reset is asserted.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        column_rst_n[column] <= 1'b0;
+      end else begin
+        column_rst_n[column] <= 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      column_rst_n[column] <= rst_n;
       if (!rst_n) begin
         column_mbist_mode_q[column] <= 1'b0;
         column_mbist_start_q[column] <= 1'b0;
@@ -81,9 +90,12 @@ module hsr_spine_control
     end
 
     // STAGE 2 OUT, AT THE PARTITION
-    // The reset stages copy their input, so an unknown reset stays unknown in simulation.
-    always_ff @(posedge clk) begin
-      partition_rst_n[partition] <= column_rst_n[COLUMN];
+    always_ff @(posedge clk or negedge column_rst_n[COLUMN]) begin
+      if (!column_rst_n[COLUMN]) begin
+        partition_rst_n[partition] <= 1'b0;
+      end else begin
+        partition_rst_n[partition] <= 1'b1;
+      end
     end
 
     always_ff @(posedge clk) begin

@@ -1,7 +1,9 @@
 # SCAN FLOPS
 # Replaces every DFFHQNx<n> by SDFHx<n> of the same threshold flavour, under the same name
 # and on the same nets, with SE on the scan enable net. SI stays open until stitching.
-proc scan_swap_flops {scan_enable} {
+# The reset stage's flop clears asynchronously, has no scan twin and stays off the
+# chains, since in test mode the pin reset controls it. Any other flop is an error.
+proc scan_swap_flops {scan_enable {unscanned_pattern {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [[$block findBTerm $scan_enable] getNet]
@@ -31,12 +33,20 @@ proc scan_swap_flops {scan_enable} {
     [$scan findITerm SE] connect $enable_net
     incr swapped
   }
+  set unscanned {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
-      error "flip-flop [$inst getName] ($master) has no scan twin"
+    if {![regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
+      continue
     }
+    set name [$inst getName]
+    if {$unscanned_pattern eq {} || ![string match DFFASRHQN* $master] ||
+        ![string match $unscanned_pattern $name]} {
+      error "flip-flop $name ($master) has no scan twin"
+    }
+    lappend unscanned $name
   }
+  puts "left off the chains: $unscanned"
   return $swapped
 }
 
