@@ -27,3 +27,32 @@ define_pdn_grid -name sram -macro -cells [list $bucket_master $staging_master] \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# SUPPLY PIN SEGMENTS
+# Each M6 strap's pin is split into pieces one M5 strap pitch long. The top's drop
+# analysis draws a block's current at the centre of each pin shape, so a pin of one
+# shape a strap would feed the whole partition through a few points, where in the
+# layout the current enters along every strap.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set segment [expr {round($strap_pitch * $dbu)}]
+foreach name {VDD VSS} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set shapes {}
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $pin
+  }
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2
+    set pieces [expr {max(1, ($x2 - $x1) / $segment)}]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set left [expr {$x1 + $piece * ($x2 - $x1) / $pieces}]
+      set right [expr {$x1 + ($piece + 1) * ($x2 - $x1) / $pieces}]
+      set part [odb::dbBPin_create $port]
+      odb::dbBox_create $part $layer $left $y1 $right $y2
+      $part setPlacementStatus FIRM
+    }
+  }
+}
