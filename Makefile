@@ -208,14 +208,14 @@ hsr_partition-equiv: $(P)/placed.def
 hsr_partition-early: $(P)/placed.def
 	signoff run signoff/hsr_partition.toml --early $(P)/placed.def
 
-# PICTURE
-hsr_partition-picture: doc/images/hsr_partition_placed.png
+# PICTURES
+hsr_partition-picture: doc/images/hsr_partition_placed.png doc/images/hsr_partition_routed.png
 
-doc/images/hsr_partition_placed.png: $(P)/placed.def flow/lib/picture.tcl
+doc/images/hsr_partition_%.png: $(P)/%.def flow/lib/picture.tcl
 	@mkdir -p $(dir $@)
 	@printf '%s\n' 'source flow/lib/picture.tcl' \
-	  'flow_save_picture {$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)} $(P)/placed.def $@ 800' > $(P)/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(P)/picture.tcl > $(P)/logs/picture.log 2>&1
+	  'flow_save_picture {$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)} $(P)/$*.def $@ 800' > $(P)/picture_$*.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(P)/picture_$*.tcl > $(P)/logs/picture_$*.log 2>&1
 
 # TOP LEVEL
 -include flow/hsr_top/rules.mk

@@ -171,14 +171,14 @@ hsr_top-check-selftest:
 	@sed -n 's/^FAIL /planned failure, /p' $(T)/check_bad.log
 	@echo "check_floorplan self-test: 2 passed, 0 failed"
 
-# PICTURE
-hsr_top-picture: doc/images/hsr_top_placed.png
+# PICTURES
+hsr_top-picture: doc/images/hsr_top_placed.png doc/images/hsr_top_routed.png
 
-doc/images/hsr_top_placed.png: $(T)/placed.def flow/lib/picture.tcl
+doc/images/hsr_top_%.png: $(T)/%.def flow/lib/picture.tcl
 	@mkdir -p $(dir $@) $(T)/logs
 	@printf '%s\n' 'source flow/lib/picture.tcl' \
-	  'flow_save_picture {$(TECH_LEF) $(SC_LEFS) $(PARTITION_LEF)} $(T)/placed.def $@ 1000' > $(T)/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(T)/picture.tcl > $(T)/logs/picture.log 2>&1
+	  'flow_save_picture {$(TECH_LEF) $(SC_LEFS) $(PARTITION_LEF)} $(T)/$*.def $@ 1000' > $(T)/picture_$*.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(T)/picture_$*.tcl > $(T)/logs/picture_$*.log 2>&1
 
 # BUMP SOURCES
 # The sign-off configuration reads the bump points from a committed copy, so that a check can
