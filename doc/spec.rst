@@ -178,9 +178,19 @@ late, 10% on the SRAMs. Skew across the hierarchy, top and partition registers t
 100 ps.
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins, each through its own
-synchronizer. Every other flip-flop has a synchronous reset, since no ASAP7 scan flip-flop has an
-asynchronous one. The partitions receive a registered copy of the core reset from the top's reset
-tree, and return ``reset_done``. No hit port takes a hit until all eight are set.
+synchronizer. The core reset reaches the partitions through three more stages, one per column in
+the spine, one at each partition's pins and one inside the partition. These stages clear
+asynchronously as soon as the core reset falls and release one clock apart, so that no partition
+runs on its power-up state once the reset is asserted. They are the only flip-flops with an
+asynchronous reset besides the synchronizers, and they stay off the scan chains, since no ASAP7
+scan flip-flop has an asynchronous reset. In test mode the pin reset drives them through the
+synchronizer's bypass. Every other flip-flop has a synchronous reset. The partitions return
+``reset_done``, and no hit port takes a hit until all eight are set.
+
+The bypass is written as an AND-OR, ``sync_stage2 | (test_mode & rst_n_in)``, rather than a mux.
+A low pin has already cleared ``sync_stage2``, so both forms give the same reset, but synthesis
+built the mux with a consensus term that let the raw pin into the core's reset logic past the
+case analysis on ``test_mode``.
 
 Clock gates use the kit's ICG cell behind ``hsr_clock_gate``, with the test enable on
 ``test_mode``. They gate every wide register group: partial rows, run registers, the egress buffer
@@ -284,8 +294,8 @@ The spine carries in each half a broadcast bus of 208 wires (four lanes of valid
 record), two beat buses of about 150 wires, and about 60 wires of credits, announcements, pulls,
 configuration, BIST and reset. In a 38 um spine, M4 (48 nm pitch) and M6 (64 nm pitch) give about
 1,380 horizontal tracks. The via stacks from the M2 rails to the M5 straps cost one or two M4
-tracks a rail (140 to 280), the M6 strap pairs that join M5 to M7 about 50, and the router holds
-back a quarter, which leaves about 800 tracks for the buses. The buses fill at most 80% of them.
+tracks a rail (140 to 280), the M6 strap pairs that join M5 to M7 about 70, and the router holds
+back a quarter, which leaves about 770 tracks for the buses. The buses fill at most 80% of them.
 
 Register stages on the spine are at most about 250 um apart. The far partitions' first egress
 stage sits in the channel between the two partitions of a row, and the second stage, where the
@@ -307,10 +317,33 @@ Layers, power and IR
 
 Partitions route on M1 to M6 and bring their supply pins out on M6. The top routes on M1 to M7.
 M8 and M9 carry power only. The partition grid is M1 and M2 rails, M5 vertical straps over the
-logic and the SRAMs, and M6 horizontal straps, which are its supply pins. The top's grid is M7
-(vertical), M8 (horizontal) and M9 (vertical) over the whole die, with the M7 straps dropping onto
-the partitions' M6 pins. The spine has M1 and M2 rails, M5 vertical straps, a few narrow horizontal
-M6 strap pairs that join M5 to M7 (both vertical), and no M4 straps.
+logic and the SRAMs, and M6 horizontal straps, which are its supply pins. Each strap's pin is
+written in pieces one M5 pitch (5.4 um) long. The top's drop analysis draws a block's current at
+the centre of each pin shape, and with one shape a strap the current of a partition entered at a
+few points and crowded on the M6 pins.
+
+The top's grid is M7 (vertical), M8 (horizontal) and M9 (vertical) over the whole die, with the M7
+straps dropping onto the partitions' M6 pins. The spine and the channels have M1 and M2 rails, M5
+vertical straps and horizontal M6 strap pairs that join M5 to M7 (both vertical), and no M4
+straps. Widths and pitches are per net pair:
+
+=====  =========  ==========  ================================================
+layer  width      pair pitch  reason
+=====  =========  ==========  ================================================
+M5     0.216 um   5.4 um      as in the partition; rails reach a strap within
+                              2.7 um
+M6     0.288 um   6.48 um     joins M5 to M7 in the spine and channels, where
+                              the clock tree's root buffers sit
+M7     0.544 um   10.8 um     the kit's widest M7; also the top's routing layer
+M8     2.0 um     6.0 um      the kit's widest M8
+M9     2.0 um     12.5 um     a pair centred on each bump column and at each
+                              quarter pitch between
+=====  =========  ==========  ================================================
+
+The first grid (M6 0.16 um every 12.96 um, M8 1.6 um every 10.8 um, M9 1.6 um every 25 um,
+M5 0.12 um) read 3.03% on VDD and 3.26% on VSS at the workload's power. With the same routed layout
+and this grid, trial analyses gave 1.18% at the worst top cell (a clock root buffer's neighbour in
+the centre channel) and 0.4% at the partitions' pins.
 
 Bumps lie on a 50 um grid over the whole outline, alternating VDD and VSS, so each rail's nearest
 bumps are 71 um apart. Each bump is a 16 um pad, and the IR sources at the top are the points of

@@ -11,11 +11,14 @@ set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 
 # CORE GRID
-# M9 pairs run under every bump column and halfway between them. Both nets
-# pass under each 16 um pad because the bumps alternate along a column.
-set m9_width 1.6
-set m9_spacing 4.4
-set m9_pitch [expr {$bump_pitch / 2.0}]
+# M9 pairs run under every bump column and at quarter pitches between them. Both
+# nets pass under each 16 um pad because the bumps alternate along a column. M8
+# and M9 are at the kit's 2 um width limit on M8, and M6 straps come every 6.48 um,
+# since the drop at the clock root in the centre channel and at the partitions'
+# pins set the grid (see the plan, section Layers, power and IR).
+set m9_width 2.0
+set m9_spacing 1.0
+set m9_pitch [expr {$bump_pitch / 4.0}]
 set m9_half_pair [expr {$m9_width + $m9_spacing / 2.0}]
 set m9_offset [expr {fmod($bump_x0, $m9_pitch) - $m9_half_pair}]
 if {$m9_offset < 0} {
@@ -25,10 +28,10 @@ if {$m9_offset < 0} {
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.2 -pitch 12.96 -offset 6.48
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 3.24
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 1.6
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -75,7 +78,7 @@ for {set column 0} {$column < $bump_columns} {incr column} {
     foreach strap $straps($net) {
       lassign $strap centre width
       if {abs($centre - $x) + $width / 2.0 <= $bump_size / 2.0} {
-        foreach dy {-5.0 0.0 5.0} {
+        foreach dy {-6.0 -3.0 0.0 3.0 6.0} {
           lappend sources($net) [format {["M9", %.3f, %.3f]} $centre [expr {$y + $dy}]]
         }
         incr found

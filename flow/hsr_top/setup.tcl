@@ -57,8 +57,8 @@ set row_height 0.27
 set partition_columns 4
 set channel_max 12.0
 # The spine carries about 640 horizontal wires a half, which at 80% need 800
-# tracks. Over 141 rows (38.07 um) M6 gives about 570 tracks beside its strap pairs
-# and M4 gives 793, so the buses take under a third of M4 and leave the rest
+# tracks. Over 141 rows (38.07 um) M6 gives about 525 tracks beside its strap pairs
+# and M4 gives 793, so the buses take under half of M4 and leave the rest
 # to the spine's own logic.
 set spine_rows 141
 set partition_halo 1.08

@@ -1,0 +1,9 @@
+include = ["signoff/hsr_top.limits.toml", "signoff/hsr_top_bumps.toml", "signoff/hsr_top_common.toml"]
+
+# Power and drop with the power virus's activity: BIST in every partition with test_mode
+# high, so that every SRAM is accessed each cycle and every clock gate is open. It is run
+# with --only power,ir on the same layout as the main sign-off, and sets the IR ECO's start.
+[power]
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
