@@ -121,3 +121,25 @@ one, gives the paths, the cause and what followed.
      - 38,165
      - 6,132 own cells
      - `ST1 <st1_top_first_signoff.rst>`_
+   * - P6
+     - partition
+     - final, reset stage cleared asynchronously, supply pins in 5.4 um pieces
+     - +49.4
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 40,971
+     - 7,629 (54.5% utilization)
+     - `T5 <t5_top_grid_reset.rst>`_
+   * - SP2
+     - partition
+     - whole sign-off on P6, commit ``ee2e789``: SIGNOFF PASS, 27 checks
+     - +62.0 (all modes and corners)
+     - 0
+     - +7.5
+     - 0
+     - 0 (56 windows)
+     - 40,971
+     - 7,629 (54.5% utilization)
+     - `excerpt <signoff/hsr_partition.txt>`_
