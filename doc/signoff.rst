@@ -137,7 +137,10 @@ partition, per rail               at most 0.6%
 top at each copy, per rail        at most 1.8%, and with
                                   the partition's drop at
                                   most 2.4%
+top's own cells, per rail         at most 1.8%
 ================================  =======================
+
+The top's own cells are its terminals that lie outside every copy's outline.
 
 These are the shares at the workload's power from the specification, section Layers, power and IR.
 
@@ -170,7 +173,7 @@ case                    fault                                              plann
                         limit
 ``flat_missing``        the top's SPEF is missing                          inputs
 ``ir_bad``              5 mV in the partition on VSS, 20 mV at one copy    partition VSS, that copy
-                        on VDD                                             on VDD
+                        on VDD, 15 mV at one spine cell on VSS             on VDD, own cells on VSS
 ``ir_broken``           a short line in the partition's VDD file           partition VDD, every
                                                                            copy on VDD
 ``ir_stale``            the partition's IR output older than its layout    partition supply, and

@@ -59,14 +59,21 @@ def partition_drop(folder, rail, level, ground):
     return drop(worst[3], level, ground), worst[2]
 
 
+OWN_CELLS = "own cells"
+
+
 def top_drops(folder, rail, level, ground, areas):
-    """{instance: (worst drop, terminals)} over the terminals inside each partition's area."""
+    """{instance: (worst drop, terminals)} over the terminals inside each partition's area, and
+    under OWN_CELLS over the terminals outside every partition."""
     found = {name: [] for name in areas}
+    found[OWN_CELLS] = []
     for x, y, _, volts in voltages(folder, rail):
         for name, (x1, y1, x2, y2) in areas.items():
             if x1 <= x <= x2 and y1 <= y <= y2:
                 found[name].append(drop(volts, level, ground))
                 break
+        else:
+            found[OWN_CELLS].append(drop(volts, level, ground))
     empty = [name for name, drops in found.items() if not drops]
     if empty:
         raise CheckError(f"no {rail} terminal of the top lies on {', '.join(empty)}")
@@ -165,6 +172,15 @@ def main():
                 outer = top_drops(args.top_ir, rail, levels["top"], ground, areas)
             except (CheckError, OSError) as error:
                 problem = str(error)
+        # The top's own cells carry only the top's share.
+        if outer is None:
+            report.item(f"top {rail} {OWN_CELLS}", False, problem)
+        else:
+            worst, count = outer[OWN_CELLS]
+            share = 100 * worst / levels["top"]
+            report.item(f"top {rail} {OWN_CELLS}", share <= args.top_share,
+                        f"{1000 * worst:.2f} mV, {share:.3f}% over {count} terminals outside the partitions, "
+                        f"share {args.top_share:g}%")
         for name in names:
             if outer is None or inner is None:
                 report.item(f"top {rail} {name}", False, problem if outer is None else "no partition drop")
