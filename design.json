@@ -21,6 +21,7 @@
     "rtl/hsr_page_reader.sv",
     "rtl/hsr_partition.sv",
     "rtl/hsr_register_block.sv",
+    "rtl/hsr_reset_stage.sv",
     "rtl/hsr_reset_sync.sv",
     "rtl/hsr_row_writer.sv",
     "rtl/hsr_sort_merge.sv",

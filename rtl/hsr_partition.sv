@@ -57,13 +57,11 @@ module hsr_partition
   // units are held in reset at the first clock edge after the top's reset asserts.
   logic reset_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_n <= 1'b0;
-    end else begin
-      reset_n <= 1'b1;
-    end
-  end
+  hsr_reset_stage u_reset_stage (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .rst_n_out(reset_n)
+  );
 
   always_ff @(posedge clk) begin
     reset_done <= rst_n & reset_n;

@@ -47,13 +47,11 @@ module hsr_spine_control
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
     // The reset stages clear at once and release on the clock, so that a partition
     // never runs on its power-up state while the core reset is asserted.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        column_rst_n[column] <= 1'b0;
-      end else begin
-        column_rst_n[column] <= 1'b1;
-      end
-    end
+    hsr_reset_stage u_column_reset (
+      .clk      (clk),
+      .rst_n_in (rst_n),
+      .rst_n_out(column_rst_n[column])
+    );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -90,13 +88,11 @@ module hsr_spine_control
     end
 
     // STAGE 2 OUT, AT THE PARTITION
-    always_ff @(posedge clk or negedge column_rst_n[COLUMN]) begin
-      if (!column_rst_n[COLUMN]) begin
-        partition_rst_n[partition] <= 1'b0;
-      end else begin
-        partition_rst_n[partition] <= 1'b1;
-      end
-    end
+    hsr_reset_stage u_partition_reset (
+      .clk      (clk),
+      .rst_n_in (column_rst_n[COLUMN]),
+      .rst_n_out(partition_rst_n[partition])
+    );
 
     always_ff @(posedge clk) begin
       if (!partition_rst_n[partition]) begin

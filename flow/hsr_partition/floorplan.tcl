@@ -168,7 +168,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # The constraints are checked on the netlist as synthesized, since SI stays open until
 # the chains are stitched after global placement.
 flow_check_constraints $reports/floorplan_constraints.rpt
-puts "scan flops: [scan_swap_flops scan_en {reset_n*}]"
+puts "scan flops: [scan_swap_flops scan_en {u_reset_stage.*}]"
 
 # POWER
 source [file dirname [info script]]/power.tcl
