@@ -50,12 +50,12 @@ cell count             8 x partition + top, cells without fill and       reporte
                        taps                                              225,000
 =====================  ================================================  ===================
 
-The core is the box around the rows and the macros, which is the 270.97 x 92.34 um set by the
+The core is the box around the rows and the macros, which is the 275.51 x 92.34 um set by the
 partition's floorplan. Fill is every cell of LEF class ``CORE SPACER``, so decap cells would count
 as fill too. The flow places none.
 
 The utilization band is half a point either side of the specification's 54%. Half a point is
-about 125 um2 of the 25,022 um2 core, 1.7% of the partition's standard cells and taps. Two routed
+about 127 um2 of the 25,440 um2 core, 1.7% of the partition's standard cells and taps. Two routed
 runs of one netlist in one outline differed by 0.7% of that area (runs P2 and P3, 7,543 and
 7,490 um2), and one row of height moves utilization by 0.16 point, so an outline derived for 54%
 lands inside the band. A result outside it means the outline should be derived again.

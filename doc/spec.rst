@@ -263,22 +263,25 @@ between the bucket SRAMs and the spine edge.
 
 The outline was first sized from the plan's 26,000 cells (243 x 87.5 um). The first placement
 (run P1) held the partition at 64.6% of that core, so the outline was derived again from measured
-areas, last from a routed partition with ``BUCKETS`` at 12 (run P2), which held 7,455 um2 of
-standard cells and 89 um2 of taps, 51.0% of a 279.07 x 96.12 um trial outline:
+areas, first from a routed partition with ``BUCKETS`` at 12 (run P2), which gave 272.05 x 93.42 um
+(5,038 sites by 346 rows) and 53.6% to 54.5% in runs P3 to P6. The reset stage's kit flip-flop
+changed synthesis enough that the same outline routed at 54.9%, so the width was derived once more
+from that routed partition, with the height kept at 346 rows:
 
 ==============================================  =====================
 item                                            figure
 ==============================================  =====================
-standard cells and taps, routed                 7,543 um2
+standard cells and taps, routed                 7,815 um2
 SRAMs, 2 x 16.72 x 84.0 + 2 x 33.25 x 46.8      5,921 um2
-core for 54% utilization                        24,933 um2
-die at 5:1, (4 W + 36) = 5 (2 H + 38)           W = 2.5 H + 38.5
-core, with a 0.54 um inset on each side         (W - 1.08)(H - 1.08)
-height, 346 rows of 0.27 um                     93.42 um
-width, 5,038 sites of 0.054 um                  272.05 um
+core for 54% utilization                        25,438 um2
+core height, 342 rows of 0.27 um                92.34 um
+core width, 25,438 / 92.34                      275.48 um, 5,102 sites
+die, with a 0.54 um inset on each side          276.59 x 93.42 um
 ==============================================  =====================
 
-The routed partition in this outline (run P3) is at 53.6%.
+The routed partition in this outline (run P7) is at 53.7%. With channels of at most 12 um the die
+is 1,142.3 x 224.9 um, 5.08 to 1: four partitions and three 11.99 um channels across, and two
+partition rows of 93.42 um about a 38.07 um spine.
 
 Utilization is standard cells and taps plus macros over the core, on the routed database, and is
 measured by the project's floorplan check. All partition pins, scan included, lie on the
@@ -306,10 +309,10 @@ chains to their ports.
 ==========================  ========================================
 item                        figure
 ==========================  ========================================
-partition                   272.05 x 93.42 um
+partition                   276.59 x 93.42 um
 spine                       38.07 um high (141 rows), full width
-channels                    11.88 um
-die                         about 1,124 x 225 um
+channels                    11.99 um
+die                         1,142.3 x 224.9 um
 ==========================  ========================================
 
 Layers, power and IR

@@ -11,10 +11,10 @@ file mkdir $reports
 set_thread_count $::env(FLOW_THREADS)
 
 # OUTLINE
-# 5038 sites of 0.054 um by 346 rows of 0.27 um, core inset by 10 sites and 2 rows
+# 5122 sites of 0.054 um by 346 rows of 0.27 um, core inset by 10 sites and 2 rows
 set site asap7sc7p5t
-set die_area {0 0 272.052 93.42}
-set core_area {0.54 0.54 271.512 92.88}
+set die_area {0 0 276.588 93.42}
+set core_area {0.54 0.54 276.048 92.88}
 
 # MACROS
 set bucket_master fakeram_256x128
