@@ -333,8 +333,9 @@ straps. Widths and pitches are per net pair:
 =====  =========  ==========  ================================================
 layer  width      pair pitch  reason
 =====  =========  ==========  ================================================
-M5     0.216 um   5.4 um      as in the partition; rails reach a strap within
-                              2.7 um
+M5     0.12 um    5.4 um      rails reach a strap within 2.7 um; the partition's
+                              0.216 um took the M5 tracks that the partitions'
+                              pin fields need
 M6     0.288 um   6.48 um     joins M5 to M7 in the spine and channels, where
                               the clock tree's root buffers sit
 M7     0.544 um   10.8 um     the kit's widest M7; also the top's routing layer
@@ -343,10 +344,10 @@ M9     2.0 um     12.5 um     a pair centred on each bump column and at each
                               quarter pitch between
 =====  =========  ==========  ================================================
 
-The first grid (M6 0.16 um every 12.96 um, M8 1.6 um every 10.8 um, M9 1.6 um every 25 um,
-M5 0.12 um) read 3.03% on VDD and 3.26% on VSS at the workload's power. With the same routed layout
-and this grid, trial analyses gave 1.18% at the worst top cell (a clock root buffer's neighbour in
-the centre channel) and 0.4% at the partitions' pins.
+The first grid (M6 0.16 um every 12.96 um, M8 1.6 um every 10.8 um, M9 1.6 um every 25 um)
+read 3.03% on VDD and 3.26% on VSS at the workload's power, worst at a neighbour of the clock
+tree's root buffers in the centre channel and at the partitions' pins. The derivation of this
+grid, with trial analyses, is in the run record T5.
 
 Bumps lie on a 50 um grid over the whole outline, alternating VDD and VSS, so each rail's nearest
 bumps are 71 um apart. Each bump is a 16 um pad, and the IR sources at the top are the points of

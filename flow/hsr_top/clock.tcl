@@ -18,6 +18,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $reports/cts.rpt
 
+# The leaf nets to the partitions' clk pins cross the spine's buses and end on M5 pins
+# in the pin fields, where the tree's double-spaced rule found one track fewer than it
+# needs and global routing overflowed. They take the default rule; each is one buffer
+# and two pins about 19 um away.
+set plain_rule 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition_master"] -filter "name == clk"] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr plain_rule
+  }
+}
+puts "partition clock nets with the default rule: $plain_rule"
+
 set ::clock_tree_built 1
 flow_read_modes $modes $analysis_corners
 estimate_parasitics -placement

@@ -9,8 +9,11 @@ flow_tool_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
+# The first route only gives the repair its parasitics, so a few gcell edges short of
+# a track or two are let through here. The route that the detailed router follows,
+# after the repair, must have none.
 set start [clock seconds]
-flow_global_route $reports/groute_first_congestion.rpt
+flow_global_route $reports/groute_first_congestion.rpt 10
 estimate_parasitics -global_routing
 flow_report_scenes $scenes $reports/groute_before_repair
 

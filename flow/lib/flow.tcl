@@ -365,7 +365,7 @@ proc flow_clock_source {net memo} {
 # GLOBAL ROUTE
 # Routes in full and keeps the router's congestion table. A table that is missing or
 # shows overflow stops the run.
-proc flow_global_route {report} {
+proc flow_global_route {report {allowed 0}} {
   utl::teeStringBegin
   global_route -verbose
   set log [utl::teeStringEnd]
@@ -382,7 +382,7 @@ proc flow_global_route {report} {
   puts -nonewline $file $table
   close $file
   puts "global route: usage $usage %, overflow $overflow"
-  if {$overflow != 0} {
+  if {$overflow > $allowed} {
     error "global route: overflow of $overflow, see $report"
   }
   return $overflow
