@@ -6,7 +6,7 @@ SCAN_KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MODELS := tb/scan/scan_cells.v tb/scan/ICGx1_ASAP7_75t_L.v rtl/models/fakeram_256x128.v rtl/models/fakeram7_64x256.v
 SCAN_CASES := $(sort $(wildcard tests/cases/scan/*.case))
 XCHECK_SOURCES = $(PARTITION_RTL) rtl/models/fakeram_256x128.v rtl/models/fakeram7_64x256.v
-XCHECK_BENCH := tb/scan/ICGx1_ASAP7_75t_L.v tb/scan/xcheck_tb.sv
+XCHECK_BENCH := tb/scan/ICGx1_ASAP7_75t_L.v tb/scan/scan_cells.v tb/scan/xcheck_tb.sv
 XCHECK_CASES := $(sort $(wildcard tests/cases/xcheck/*.case))
 
 .PHONY: scan-check-partition scan-check-top xcheck scan-selftest xcheck-selftest

@@ -1,4 +1,4 @@
-// Behavioural models of the kit's sequential cells in the placed netlists, from their Liberty functions.
+// Behavioural models of the kit's sequential cells in the placed netlists and in the RTL's reset stages, from their Liberty functions.
 
 // Non-blocking updates let every clock buffer and clock gate settle before any
 // flop output moves, so a zero-delay run has no race between clock branches.
