@@ -131,7 +131,7 @@ one, gives the paths, the cause and what followed.
      - 0
      - 40,971
      - 7,629 (54.5% utilization)
-     - `T5 <t5_top_grid_reset.rst>`_
+     - `T5 to T7 <t5_t7_top_grid_reset.rst>`_
    * - SP2
      - partition
      - whole sign-off on P6, commit ``ee2e789``: SIGNOFF PASS, 27 checks
@@ -143,3 +143,47 @@ one, gives the paths, the cause and what followed.
      - 40,971
      - 7,629 (54.5% utilization)
      - `excerpt <signoff/hsr_partition.txt>`_
+   * - T5
+     - top
+     - final on P6, grid of M8 2.0 um and M9 2.0 um, M6 every 6.48 um
+     - +37.4
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0
+     - 40,639
+     - see record
+     - `T5 to T7 <t5_t7_top_grid_reset.rst>`_
+   * - ST2
+     - top
+     - whole sign-off on T5, stopped after 13 checks: gatesim open (12 of 24), ir 0.68% and 0.76%
+     - slack check passed (72 of 72)
+     - 0
+     - passed
+     - 0
+     - not reached
+     - 40,639
+     - see record
+     - `T5 to T7 <t5_t7_top_grid_reset.rst>`_
+   * - P7
+     - partition
+     - final, reset stage as a kit cell, outline 276.59 x 93.42 um
+     - +38.4
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 40,147
+     - 7,732 (53.7% utilization)
+     - `T5 to T7 <t5_t7_top_grid_reset.rst>`_
+   * - T7
+     - top
+     - final on P7, 1,142.3 x 224.9 um, default rule on the partitions' clock leaves
+     - +31.9
+     - 0
+     - 0.0 (FF)
+     - 0
+     - 0
+     - 40,028
+     - 6,262 own cells
+     - `T5 to T7 <t5_t7_top_grid_reset.rst>`_
