@@ -16,6 +16,9 @@ Running
 #. the partition to its final layout and views (``hsr_partition-final``, ``hsr_partition-views``),
 #. the top to its final layout and GDS (``hsr_top-final``),
 #. sign-off of the partition, then of the top (``signoff/hsr_partition.toml``, ``signoff/hsr_top.toml``),
+#. power and drop of both levels with the power virus's activity (``signoff/hsr_partition_virus.toml``,
+   ``signoff/hsr_top_virus.toml``, ``--only power,ir``), and drop maps of both workloads
+   (``ir-maps``, in ``build/ir_maps/``),
 #. the own checks and their self-test (``own-checks``, ``own-checks-selftest``),
 #. the floorplan check (``hsr_top-check``), the scan shift checks (``scan-check-partition``,
    ``scan-check-top``) and the reset X check (``xcheck``).
@@ -143,6 +146,15 @@ top's own cells, per rail         at most 1.8%
 The top's own cells are its terminals that lie outside every copy's outline.
 
 These are the shares at the workload's power from the specification, section Layers, power and IR.
+
+Drop maps
+---------
+
+``make ir-maps`` draws each rail of each level, from sign-off's IR output of the sustained
+workload and of the virus, with ``scripts/ir_map.py``. Each pixel shows the worst terminal inside
+it, dark where there is none, and the colour runs from blue at no drop to red at the level's share
+(1.8% at the top, 0.6% in the partition). A partition copy is one terminal in the top's map. The
+maps are part of the hand-off and are not judged.
 
 Clock-path slew
 ---------------

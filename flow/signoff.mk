@@ -141,6 +141,10 @@ signoff:
 	step top-build $(MAKE) --no-print-directory hsr_top-final; \
 	step partition-signoff verdict signoff/hsr_partition.toml partition-signoff; \
 	step top-signoff verdict signoff/hsr_top.toml top-signoff; \
+	step partition-virus signoff run signoff/hsr_partition_virus.toml --only power,ir \
+	  --out $(SIGNOFF_OUT)/hsr_partition_virus; \
+	step top-virus signoff run signoff/hsr_top_virus.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_top_virus; \
+	step ir-maps $(MAKE) --no-print-directory ir-maps; \
 	step own-checks $(MAKE) --no-print-directory own-checks; \
 	step own-checks-selftest $(MAKE) --no-print-directory own-checks-selftest; \
 	step floorplan-check $(MAKE) --no-print-directory hsr_top-check; \
@@ -151,3 +155,22 @@ signoff:
 	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# IR MAPS
+# Drop maps of both rails of each level, from sign-off's IR output of the sustained workload
+# (hsr_top, hsr_partition) and of the virus (hsr_top_virus, hsr_partition_virus). Red marks the
+# level's share at the workload's power.
+IR_MAPS := build/ir_maps
+
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(IR_MAPS)
+	@status=0; \
+	for run in hsr_top hsr_top_virus hsr_partition hsr_partition_virus; do \
+	  case $$run in hsr_top*) share=1.8 ;; *) share=0.6 ;; esac; \
+	  python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/$$run/ir --rail VDD --scale-pct $$share \
+	    --out $(IR_MAPS)/$${run}_VDD.png || status=1; \
+	  python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/$$run/ir --rail VSS --ground --scale-pct $$share \
+	    --out $(IR_MAPS)/$${run}_VSS.png || status=1; \
+	done; \
+	exit $$status
