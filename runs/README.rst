@@ -187,3 +187,14 @@ one, gives the paths, the cause and what followed.
      - 40,028
      - 6,262 own cells
      - `T5 to T7 <t5_t7_top_grid_reset.rst>`_
+   * - SP3
+     - partition
+     - whole sign-off on P7, commit ``96fbf0a``: SIGNOFF PASS, 27 checks
+     - +49.7 (all modes and corners)
+     - 0
+     - +1.7
+     - 0
+     - 0 (56 windows)
+     - 40,147
+     - 7,648 (53.7% utilization)
+     - `excerpt <signoff/hsr_partition.txt>`_
