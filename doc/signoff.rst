@@ -200,9 +200,11 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
 * The directory's timeout has a branch for a bucket whose stamp wraps, after about 131,000 cycles
   open with the timeout off and then switched on. No testbench run reaches it, since it would take
   most of the runs' time budget.
-* Eight mutants survive at the two levels. For each, the testbench's author found from the RTL why
-  it changes no output (for example a free-page list that never runs dry, since at most 29 of 64
-  pages are ever held); sign-off's own analysis could not prove this on a design of this size.
+* Eleven mutants survive in the draws of runs SP3 and ST3 (five in the partition, six at the
+  top), within the bars; the sign-off excerpts in ``runs/signoff/`` list them. The draw moved
+  when the reset stages changed. The survivors of the earlier draw were judged from the RTL to
+  change no output (for example a free-page list that never runs dry, since at most 29 of 64
+  pages are ever held); those of the new draw have not yet been studied or answered with tests.
 * A register transfer that overlaps a core reset may be performed twice, and ``reg_ack`` may rise
   while the core is in reset. The interface note states both; software rewrites the registers after
   a core reset.

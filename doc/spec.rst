@@ -368,8 +368,8 @@ sustained load, is also checked for IR drop.
 Test
 ----
 
-Full scan: 32 chains at the top, each a partition's chain of about 1,750 flip-flops (four per
-partition) plus the top flip-flops nearest it, so each top chain runs along one partition and
+Full scan: 32 chains at the top, each a partition's chain of about 3,100 flip-flops (four per
+partition) plus about 270 top flip-flops nearest it, so each top chain runs along one partition and
 reaches its ports through the channel beside it. Scan flip-flops are the kit's ``SDFH`` cells,
 swapped in after the floorplan and stitched by location. A chain never ends on a synchronizer's
 first stage.
@@ -390,3 +390,12 @@ balanced to the block's insertion delay. The insertion delay is still kept short
 ports' output budget does not depend on a long balanced path: at the slow corner it is at most
 300 ps from the ``clk`` pin to any register, of which at most 180 ps inside a partition. The
 warp port registers sit at the early end of the allowed skew.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``489f95c``, the last change to ``rtl/``, on which both levels pass
+their gate-level runs from every start (runs SP3 and ST3). From then on an RTL change needs a
+reason from a report, a review or a failing test, and a change to the architecture gets the same
+review as the plan. The testbench's coverage, at least 90% of lines and of branches, is part of
+the landing checks from the freeze on; no line or branch is excluded.

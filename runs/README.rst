@@ -198,3 +198,36 @@ one, gives the paths, the cause and what followed.
      - 40,147
      - 7,648 (53.7% utilization)
      - `excerpt <signoff/hsr_partition.txt>`_
+   * - ST3
+     - top
+     - whole sign-off on T7, commit ``59f8b8b``: SIGNOFF FAIL (drc; gatesim only for a stale pending row)
+     - +23.8 (SS)
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 5,338 markers of M4.W.3 (529 of 2,645 windows)
+     - 40,028
+     - 6,044 own cells
+     - `ST3 <st3_top_signoff.rst>`_
+   * - SPV3
+     - partition
+     - power and drop of P7 with the virus's activity (``--only power,ir``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 51.1 mW; drop 0.55% (VDD), 0.63% (VSS, over 0.6%)
+     - not run
+   * - STV3
+     - top
+     - power and drop of T7 with the virus's activity, partitions at 51.1 mW (``--only power,ir``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 428 mW; drop 1.42% (VDD), 1.40% (VSS)
+     - not run

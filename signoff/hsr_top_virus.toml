@@ -7,3 +7,7 @@ include = ["signoff/hsr_top.limits.toml", "signoff/hsr_top_bumps.toml", "signoff
 workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+# Each partition draws its own virus power, from the partition's power check with
+# hsr_partition_virus.toml on the same partition layout (run SPV3, 51.122 mW), and not
+# the sustained workload's figure that a hardened block brings by default.
+macro_mw.hsr_partition = 51.122
