@@ -20,11 +20,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
 # The SRAMs' supply pins are M4 bars across the whole macro: the M5 straps above
-# drop onto them.
+# drop onto them. The bars are 0.096 um tall, four times M4's width, which rule
+# M4.W.3 forbids, and a generated via fills the whole crossing with such a pad. The
+# kit's VIA45, one row of cuts at each crossing, keeps its M4 pad 0.024 um tall.
 define_pdn_grid -name sram -macro -cells [list $bucket_master $staging_master] \
   -orient {R0 MX MY R180} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] \
   -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M4 M5} -fixed_vias {VIA45} -max_rows 1 -max_columns 1
 
 pdngen
 
