@@ -40,6 +40,47 @@ clock arrival, clk, SS     about 540 ps        473 ps
 DRC                        not finished        one rule, 5,338 markers
 =========================  ==================  ==================
 
+Drop per instance and flat timing
+---------------------------------
+
+The project's own checks on these layouts (``make own-ir`` and ``make own-flat-timing``, with
+sign-off's outputs of SP3, ST3 and the virus runs SPV3 and STV3) give the worst static drop per
+rail at the workload's power and at the virus's, against 0.6% inside a partition and 1.8% at the
+top. A partition copy is one terminal in the top's analysis. Only the partition's VSS under the
+virus is over its share; the virus is the IR ECO's target and is not yet required.
+
+=====================  ============  ============  =========  =========
+where                  workload VDD  workload VSS  virus VDD  virus VSS
+=====================  ============  ============  =========  =========
+inside one partition   0.33%         0.32%         0.55%      0.63%
+top, own cells         0.93%         0.92%         1.42%      1.40%
+top, at u_partition_0  0.37%         0.31%         0.60%      0.50%
+top, at u_partition_1  0.36%         0.38%         0.58%      0.61%
+top, at u_partition_2  0.33%         0.30%         0.52%      0.48%
+top, at u_partition_3  0.38%         0.40%         0.62%      0.65%
+top, at u_partition_4  0.37%         0.33%         0.61%      0.54%
+top, at u_partition_5  0.37%         0.39%         0.61%      0.63%
+top, at u_partition_6  0.33%         0.32%         0.54%      0.52%
+top, at u_partition_7  0.41%         0.39%         0.67%      0.64%
+=====================  ============  ============  =========  =========
+
+Flat timing of the top with all eight partitions passes 32 of 32 items. WNS, TNS and hold per
+mode and corner, in ps:
+
+==========  ======  ======  ======  =====  =========================
+mode        corner  setup   TNS     hold   skew across the hierarchy
+==========  ======  ======  ======  =====  =========================
+func        SS      +29.2   0       +20.0  58.6
+func        FF      +208.7  0       +1.3   45.4
+scan_shift  SS      +182.7  0       +20.0  58.6
+scan_shift  FF      +566.2  0       +1.3   45.4
+mbist       SS      +29.2   0       +20.0  58.6
+mbist       FF      +208.7  0       +1.3   45.4
+==========  ======  ======  ======  =====  =========================
+
+The skew is the spread of ``clk`` over all 107,704 registers of both levels, midway between early
+and late arrival (limit 100 ps).
+
 Diagnosis and what follows
 --------------------------
 
@@ -49,6 +90,7 @@ Diagnosis and what follows
   SRAMs' M4 supply bars (``VIA_via4_5_216_96_2_1``, 0.216 by 0.096 um). Their height is four times
   M4's minimum width, which rule M4.W.3 forbids, and they sit in every partition copy, reported in
   the top because the GDS is read flat. The partition's own run (SP3) drew 56 of its 280 windows and
-  found no such marker in them, so it passed. The connection must give pads of an odd multiple of 0.024 um
-  (for example the kit's single-cut ``VIA45``, whose M4 pad is 0.024 um tall), and then both levels
-  need their sign-off again. Both items are listed in ``signoff/pending``.
+  found no such marker in them, so it passed. The partition's grid now makes the connection with the kit's
+  ``VIA45`` in one row of cuts (commit ``ac63a60``), whose M4 pad is 0.024 um tall; in a trial
+  build of the partition every merged M4 shape of its GDS is 0.024 um tall. Both levels need
+  their sign-off again with it, and both items stay in ``signoff/pending`` until then.
