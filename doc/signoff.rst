@@ -216,3 +216,9 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
   only by static timing in ``scan_shift``.
 * SRAM power and the SRAMs' timing come from typical-only views and the specification's fixed
   figures, so power, IR drop and every path through an SRAM are estimates.
+* Sign-off's DRC runs on a sample of about a fifth of each die's windows. A rule broken only over
+  some macros can pass at one level: the partition's run SP3 passed while the top's run ST3 found
+  M4.W.3 at the SRAM supply vias inside every partition copy.
+* The four clock leaf nets that drive the partitions' clk pins take the default routing rule
+  rather than the tree's double spacing, to give the pin fields their tracks. No check judges
+  crosstalk on them.
