@@ -231,3 +231,36 @@ one, gives the paths, the cause and what followed.
      - not run
      - 428 mW; drop 1.42% (VDD), 1.40% (VSS)
      - not run
+   * - P8
+     - partition
+     - final, SRAM supply vias as VIA45 (commit ``ac63a60``)
+     - +38.7
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 40,144
+     - 53.7% utilization
+     - `ST3 <st3_top_signoff.rst>`_
+   * - T8
+     - top
+     - final on P8
+     - +26.9
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 38,491
+     - see record
+     - `ST3 <st3_top_signoff.rst>`_
+   * - SD8
+     - both
+     - sign-off's drc alone on P8 and T8 (``--only drc``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - partition passes; top has no M4.W.3 marker (529 of 2,645 windows)
+     - not run
+     - not run
+     - `ST3 <st3_top_signoff.rst>`_

@@ -94,3 +94,18 @@ Diagnosis and what follows
   ``VIA45`` in one row of cuts (commit ``ac63a60``), whose M4 pad is 0.024 um tall; in a trial
   build of the partition every merged M4 shape of its GDS is 0.024 um tall. Both levels need
   their sign-off again with it, and both items stay in ``signoff/pending`` until then.
+
+Mend and check (P8, T8, SD8)
+----------------------------
+
+With the VIA45 connection both levels were rebuilt (P8 at 53.7%, T8 with no overflow and no router
+violation, setup +26.9 ps and hold +5.9 ps at FF in the flow's timing). Every merged M4 shape of
+the top's GDS, partitions included, is then 0.024 um tall. Sign-off's DRC alone on the new layouts
+(run SD8, the same draw of windows) passes at the partition, and at the top fails only on the
+pending row, which it asks to remove::
+
+    FAIL  drc          3 of 4 items passed, 1945 s
+            fail pending/rule/M4.W.3: nothing fails under the pending row hsr_top:drc:rule/M4.W.3: remove the row
+
+Both rows were removed. The other checks have not been run on P8 and T8; the next whole sign-off
+of both levels is on them.
