@@ -49,8 +49,9 @@ outline                width over height of the top's die                4.5 to 
 partition SLVT         cells whose master ends in ``_SL``, over all      at most 25%
                        cells without fill and taps
 top SLVT               as above, for the top's own cells                 at most 25%
-cell count             8 x partition + top, cells without fill and       reported against
-                       taps                                              225,000
+cell count             cells without fill and taps at each level, and    within 10% of the
+                       8 x partition + top                               plan, 40,000 at
+                                                                         each level
 =====================  ================================================  ===================
 
 The core is the box around the rows and the macros, which is the 275.51 x 92.34 um set by the
@@ -63,8 +64,13 @@ runs of one netlist in one outline differed by 0.7% of that area (runs P2 and P3
 7,490 um2), and one row of height moves utilization by 0.16 point, so an outline derived for 54%
 lands inside the band. A result outside it means the outline should be derived again.
 
-The cell count is an estimate from the plan, not a requirement, so it fails only when a layout
-cannot be read.
+The cell count is judged against the planned size in the specification, section Sizing, which
+derives about 40,000 placed cells a partition and 40,000 at the top from the registers. Each level
+must lie within 10% of its plan, 36,000 to 44,000 cells. The routed runs with 12 buckets lie within
+5.4% of the plan at both levels (runs P2 to P8 and T4 to T8), so 10% holds such runs with room. A
+partition at the requirements' estimate of 26,000 cells fails, and so does a level that grows by
+more than about 4,000 cells, the size of six directory buckets. The total is printed against the
+plan's 360,000 and against the requirements' 225,000, which is not judged.
 
 Flat timing
 -----------
@@ -170,13 +176,16 @@ Self-test
 
 ``make own-checks-selftest`` runs each script on a good case, which must pass, and on bad cases,
 which must fail on exactly the items in their lists. The flat cases are two-register netlists of
-``hsr_top`` with two copies of a one-register ``hsr_partition``, linked with the kit's cells.
+``hsr_top`` with two copies of a one-register ``hsr_partition``, linked with the kit's cells. The
+layout cases hold 20 partition cells and 4 top cells, so they are judged against a plan of that
+size (``--cells-plan 20 4``).
 
 ======================  =================================================  ========================
 case                    fault                                              planned failures
 ======================  =================================================  ========================
 ``targets_bad``         62% utilization, half the cells SLVT at both       utilization, channels,
-                        levels, a 13 um channel, a 6.45 to 1 outline       outline, both SLVT items
+                        levels, a 13 um channel, a 6.45 to 1 outline,      outline, both SLVT items,
+                        24 partition cells against the cases' plan of 20   cell count
 ``targets_broken``      partition DEF cut off inside its components        partition layout, and
                                                                            every item that needs it
 ``flat_bad``            four hold buffers on one partition's clock, a      every item of ``func`` at

@@ -208,12 +208,93 @@ Sizing
 ------
 
 ``BUCKETS`` is the module parameter of ``hsr_partition``, planned at 16 and allowed from 12 to 20.
-Its default is the value used, since a hardened block is instantiated without overrides. It is set
-from the placed cell count with repair and hold buffers, to bring the partition nearest 26,000
-cells. The first placement (run P1) gave 38,000 cells at 16 buckets, and a bucket costs about 650
-cells, so ``BUCKETS`` is 12, the value nearest the plan. The partition stays about 35,000 cells,
-well over the plan's estimate: its flip-flops (egress buffer, run registers, ingress FIFO, row
-queues) are sized by the throughput rules and make up 63% of its standard-cell area.
+Its default is the value used, since a hardened block is instantiated without overrides. The first
+placement (run P1) gave 38,000 cells at 16 buckets, and a bucket costs about 650 cells, so
+``BUCKETS`` is 12, the lowest value allowed and the nearest to the requirements' estimate of
+26,000 cells a partition.
+
+Planned size
+~~~~~~~~~~~~
+
+We plan about 40,000 placed cells a partition and 40,000 at the top, 360,000 in all, counted
+without fill and taps. The plan is derived from the registers, whose number the throughput rules
+fix, and from two measured ratios: synthesized cells per register and placed cells per synthesized
+cell. Registers are counted in the synthesized netlists by instance name. A gate without a name is
+counted with the unit of the nearest register that it feeds, or with the unit of its driving
+register when it feeds only ports or partition pins.
+
+=========================  =========  ==================
+partition unit             registers  synthesized cells
+=========================  =========  ==================
+ingress FIFO               1,646      3,015
+directory                  2,284      8,543
+free-page list             71         476
+row writer                 1,110      3,580
+page queue                 489        699
+page reader                333        918
+sorter                     572        3,496
+staging                    734        2,249
+merge                      2,195      4,804
+egress buffer              2,648      4,637
+memory BIST                83         978
+pin registers and control  221        451
+total                      12,386     33,846
+=========================  =========  ==================
+
+=========================  =========  ==================
+top unit                   registers  synthesized cells
+=========================  =========  ==================
+hit ingress                431        944
+allocator                  329        1,122
+spine ingress              2,572      7,290
+spine egress               1,808      4,870
+warp arbiter               412        2,723
+egress skid buffers        2,716      5,431
+register block             195        735
+reset and test             180        410
+total                      8,643      23,525
+=========================  =========  ==================
+
+Both levels synthesize to 2.7 cells per register. Layout then adds cells and leaves the count of
+flip-flops alone. The scan swap replaces each plain flip-flop by the kit's scan flip-flop under the
+same name, which adds area but no cells. With the swap and resizing, a partition's flip-flops grow
+from 3,613 to 4,530 um2. The cells that layout adds are clock tree buffers, buffers at the ports,
+hold buffers, repeaters and restructured gates for setup and slew, and a few tie cells and scan
+output buffers. A few hundred synthesized gates are removed by the restructuring. Measured on runs
+P8 and T8 with ``scripts/count_added_cells.py``:
+
+==============================  ==========  ==========
+item                            partition   top
+==============================  ==========  ==========
+synthesized cells               33,846      23,525
+hold buffers                    3,506       5,582
+repeaters on the spine buses    0           6,830
+other repair                    1,853       1,422
+restructured gates              164         364
+clock tree                      609         609
+port buffers                    386         470
+tie cells, scan and lock-up     5           35
+synthesized gates removed       -225        -346
+placed cells                    40,144      38,491
+placed over synthesized         1.19        1.64
+==============================  ==========  ==========
+
+The partition grows by a fifth in layout, so 12,386 registers give about 40,000 placed cells. The
+top grows by two thirds, because its buses run up to half the die's length between register stages,
+and because the paths through the spine's egress stages take 3,521 of its 5,582 hold buffers. Routed
+runs with 12 buckets gave 37,844 to 40,971 cells a partition (runs P2 to P8) and 38,165 to 40,639 at
+the top (runs T4 to T8), all within 5.4% of the plan. Runs P7 and T7, the layouts of runs SP3 and
+ST3, hold 361,204 cells in all.
+
+The requirements estimate 26,000 cells a partition, 17,000 for the top's own logic and 225,000 in
+all. The difference lies in the flip-flops. Their number is set by the throughput rules: four hits
+a cycle into the 32-entry ingress FIFO, the directory's partial rows for two lookups a cycle, the
+row queues in front of the bucket SRAMs, four run registers of eight entries for a one-cycle merge,
+and 16 egress beats to cover the pull round trip. These five units hold 9,883 of the partition's
+12,386 registers. As scan flip-flops the registers take 59% of the partition's placed cell area
+(4,530 of 7,647 um2 on run P8), and the logic around them synthesizes to 21,460 cells. At 26,000
+cells, the estimate would leave 13,600 cells for that logic and for everything that layout adds.
+At the top, the egress skid buffers and the two spine buses hold 7,096 of its 8,643 registers.
 
 Partition internals
 -------------------

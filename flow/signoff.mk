@@ -10,9 +10,9 @@ FLAT_JOBS ?= 2
 .PHONY: signoff own-checks own-checks-selftest own-targets own-flat-timing own-ir
 
 # LAYOUT TARGETS
-# $(call check_targets,PARTITION_LEF,PARTITION_DEF,TOP_DEF)
+# $(call check_targets,PARTITION_LEF,PARTITION_DEF,TOP_DEF,OPTIONS)
 check_targets = python3 scripts/check_targets.py $(foreach lef,$(OWN_LEFS),--lef $(lef)) \
-  --partition-lef $(1) --partition-def $(2) --top-def $(3)
+  --partition-lef $(1) --partition-def $(2) --top-def $(3) $(4)
 
 own_targets = $(call check_targets,$(PARTITION_LEF),$(P)/final.def,$(T)/final.def)
 
@@ -92,6 +92,9 @@ define own_case
 	fi
 endef
 
+# The cases hold a few cells, so their plan is the good case's own count.
+CASE_PLAN := --cells-plan 20 4
+
 FLAT_CASES := $(TARGET_CASES)/flat
 flat_case = $(call check_flat_timing,--top-netlist $(FLAT_CASES)/$(1)_top.v \
   $(foreach corner,$(FLAT_CORNERS),--top-spef $(corner) $(FLAT_CASES)/$(2).spef) \
@@ -102,9 +105,9 @@ flat_case = $(call check_flat_timing,--top-netlist $(FLAT_CASES)/$(1)_top.v \
 own-checks-selftest:
 	@rm -rf $(O)/selftest && mkdir -p $(O)/selftest
 	@passed=0; failed=0; \
-	$(call own_case,targets_good,,$(call check_targets,$(TARGET_CASES)/partition.lef,$(TARGET_CASES)/good_partition.def,$(TARGET_CASES)/good_top.def)); \
-	$(call own_case,targets_bad,$(TARGET_CASES)/bad_failures.txt,$(call check_targets,$(TARGET_CASES)/partition.lef,$(TARGET_CASES)/bad_partition.def,$(TARGET_CASES)/bad_top.def)); \
-	$(call own_case,targets_broken,$(TARGET_CASES)/broken_failures.txt,$(call check_targets,$(TARGET_CASES)/partition.lef,$(TARGET_CASES)/broken_partition.def,$(TARGET_CASES)/good_top.def)); \
+	$(call own_case,targets_good,,$(call check_targets,$(TARGET_CASES)/partition.lef,$(TARGET_CASES)/good_partition.def,$(TARGET_CASES)/good_top.def,$(CASE_PLAN))); \
+	$(call own_case,targets_bad,$(TARGET_CASES)/bad_failures.txt,$(call check_targets,$(TARGET_CASES)/partition.lef,$(TARGET_CASES)/bad_partition.def,$(TARGET_CASES)/bad_top.def,$(CASE_PLAN))); \
+	$(call own_case,targets_broken,$(TARGET_CASES)/broken_failures.txt,$(call check_targets,$(TARGET_CASES)/partition.lef,$(TARGET_CASES)/broken_partition.def,$(TARGET_CASES)/good_top.def,$(CASE_PLAN))); \
 	$(call own_case,flat_good,,$(call flat_case,good,good_top,good,good)); \
 	$(call own_case,flat_bad,$(FLAT_CASES)/bad_failures.txt,$(call flat_case,bad,bad_top,bad,bad)); \
 	$(call own_case,flat_missing,$(FLAT_CASES)/missing_failures.txt,$(call flat_case,good,missing_top,good,missing)); \

@@ -235,16 +235,27 @@ def check_slvt(layout, masters, limit):
     return detail
 
 
-def report_cells(top, partition, masters, block, estimate):
+def check_cells(top, partition, masters, block, plan, band, estimate):
     inner = logic_cells(partition, masters)
     outer = logic_cells(top, masters)
     copies = len(partitions(top, block))
     total = copies * len(inner) + len(outer)
+    planned_total = copies * plan[0] + plan[1]
+    outside = []
+    levels = []
+    for level, count, planned in (("partition", len(inner), plan[0]), ("top", len(outer), plan[1])):
+        low, high = planned * (1 - band / 100), planned * (1 + band / 100)
+        levels.append(f"{level} {count} ({100 * (count - planned) / planned:+.1f}% against {planned})")
+        if not low <= count <= high:
+            outside.append(level)
+    detail = f"{', '.join(levels)}, band {band:g}%; {copies} x {len(inner)} + {len(outer)} = {total} cells " \
+             f"without fill and taps, {100 * (total - planned_total) / planned_total:+.1f}% against the plan's " \
+             f"{planned_total} and {100 * (total - estimate) / estimate:+.1f}% against the requirements' {estimate}"
     unplaced = sum(1 for cell in inner + outer if cell.status == "UNPLACED")
-    detail = f"{copies} x {len(inner)} + {len(outer)} = {total} cells without fill and taps, " \
-             f"{100 * (total - estimate) / estimate:+.1f}% against the estimate of {estimate}"
     if unplaced:
         detail += f"; {unplaced} unplaced"
+    if outside:
+        raise CheckError(f"{' and '.join(outside)} outside the band: {detail}")
     return detail
 
 
@@ -271,7 +282,12 @@ class Report:
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Layout targets of the partition and the top.")
+    parser = argparse.ArgumentParser(
+        description="Layout targets of the partition and the top.",
+        epilog="The cell count passes when each level's cells without fill and taps lie within --cells-band "
+               "percent of its planned size (--cells-plan). The routed runs with 12 buckets lie within 5.4% of "
+               "40,000 at both levels, so a band of 10% holds them, while the requirements' estimate of 26,000 "
+               "cells a partition fails. The requirements' total of 225,000 is printed beside the result.")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF, repeatable")
     parser.add_argument("--partition-lef", required=True, help="abstract of the partition")
     parser.add_argument("--partition-def", required=True)
@@ -282,7 +298,10 @@ def main():
     parser.add_argument("--channel-max", type=float, default=12.0)
     parser.add_argument("--ratio", type=float, nargs=2, default=(4.5, 5.5))
     parser.add_argument("--slvt-max", type=float, default=25.0)
-    parser.add_argument("--cells-estimate", type=int, default=225000)
+    parser.add_argument("--cells-plan", type=int, nargs=2, default=(40000, 40000), metavar=("PARTITION", "TOP"),
+                        help="planned placed cells of one partition and of the top's own logic")
+    parser.add_argument("--cells-band", type=float, default=10.0, help="allowed departure from the plan, percent")
+    parser.add_argument("--cells-estimate", type=int, default=225000, help="the requirements' total, printed only")
     args = parser.parse_args()
 
     report = Report()
@@ -326,8 +345,8 @@ def main():
     report.run("outline", with_levels(["top"], lambda: check_outline(top(), *args.ratio)))
     report.run("partition SLVT", with_levels(["partition"], lambda: check_slvt(partition(), masters, args.slvt_max)))
     report.run("top SLVT", with_levels(["top"], lambda: check_slvt(top(), masters, args.slvt_max)))
-    report.run("cell count", with_levels(["partition", "top"], lambda: report_cells(
-        top(), partition(), masters, args.block, args.cells_estimate)))
+    report.run("cell count", with_levels(["partition", "top"], lambda: check_cells(
+        top(), partition(), masters, args.block, args.cells_plan, args.cells_band, args.cells_estimate)))
 
     print(f"check_targets: {report.passed} passed, {len(report.failed)} failed")
     return 1 if report.failed else 0
