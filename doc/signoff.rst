@@ -17,11 +17,18 @@ Running
 #. the top to its final layout and GDS (``hsr_top-final``),
 #. sign-off of the partition, then of the top (``signoff/hsr_partition.toml``, ``signoff/hsr_top.toml``),
 #. power and drop of both levels with the power virus's activity (``signoff/hsr_partition_virus.toml``,
-   ``signoff/hsr_top_virus.toml``, ``--only power,ir``), and drop maps of both workloads
-   (``ir-maps``, in ``build/ir_maps/``),
+   ``signoff/hsr_top_virus.toml``, ``--only power,ir``) and with the sustained workload on four
+   partitions (``signoff/hsr_partition_four.toml``, ``signoff/hsr_top_four.toml``), and drop maps of
+   the sustained workload and the virus (``ir-maps``, in ``build/ir_maps/``),
 #. the own checks and their self-test (``own-checks``, ``own-checks-selftest``),
 #. the floorplan check (``hsr_top-check``), the scan shift checks (``scan-check-partition``,
    ``scan-check-top``) and the reset X check (``xcheck``).
+
+A copy of a partition draws one power for the master at the top. For the virus and the four-partition
+runs, ``scripts/macro_power_config.py`` writes the top's configuration into ``build/signoff_configs/``
+with the power of the partition's own run on the same workload, so the figure always belongs to the
+layout being judged. In the four-partition run every copy then draws a busy partition's power,
+which overstates the four idle ones.
 
 Every step runs even when one before it has failed, and the target ends with a count of passed and
 failed steps. A sign-off run counts as passed only on ``SIGNOFF PASS``. ``SIGNOFF OPEN`` exits 0,
@@ -152,6 +159,10 @@ top's own cells, per rail         at most 1.8%
 The top's own cells are its terminals that lie outside every copy's outline.
 
 These are the shares at the workload's power from the specification, section Layers, power and IR.
+They add to 2.4%, which is the requirements' 3% at 1.25 times the power, and each line also prints
+its figure at 1.25 times. ``make own-checks`` runs the check on the sustained workload over all
+eight partitions (runs ``hsr_partition`` and ``hsr_top``) and over four (runs
+``hsr_partition_four`` and ``hsr_top_four``). The virus's drop is the IR ECO's target.
 
 Drop maps
 ---------

@@ -1,6 +1,8 @@
 # OWN SIGN-OFF CHECKS
 O ?= build/own-checks
 SIGNOFF_OUT := build/signoff
+# Top configurations whose partitions draw the power of the partition's run on the same workload
+SIGNOFF_CONFIGS := build/signoff_configs
 SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 OWN_LEFS = $(TECH_LEF) $(SC_LEFS) $(SLVT_LEF) $(MACRO_LEFS)
 TARGET_CASES := tests/cases/targets
@@ -49,11 +51,15 @@ own-flat-timing:
 check_ir = python3 scripts/check_ir.py --partition-ir $(1) --top-ir $(2) --top-def $(3) --partition-lef $(4) \
   $(foreach lef,$(OWN_LEFS),--lef $(lef)) $(5)
 
-own_ir = $(call check_ir,$(SIGNOFF_OUT)/hsr_partition/ir,$(SIGNOFF_OUT)/hsr_top/ir,$(T)/final.def,$(PARTITION_LEF),\
-  --partition-layout $(P)/final.def --top-layout $(T)/final.def)
+# The base levels answer for the sustained workload, on all eight partitions and on four;
+# the virus is the IR ECO's.
+# $(call own_ir,RUN_SUFFIX,WORKLOAD)
+own_ir = $(call check_ir,$(SIGNOFF_OUT)/hsr_partition$(1)/ir,$(SIGNOFF_OUT)/hsr_top$(1)/ir,$(T)/final.def,$(PARTITION_LEF),\
+  --partition-layout $(P)/final.def --top-layout $(T)/final.def --workload $(2))
 
 own-ir:
-	@$(own_ir)
+	@$(call own_ir,,sustained)
+	@$(call own_ir,_four,four-partitions)
 
 # ALL OWN CHECKS
 # Every check runs on what exists, and a missing input fails its items.
@@ -61,13 +67,14 @@ own-checks:
 	@mkdir -p $(O)
 	@echo "== layout targets"; $(own_targets) | tee $(O)/targets.log
 	@echo "== flat timing"; $(own_flat_timing) | tee $(O)/flat_timing.log
-	@echo "== IR drop"; $(own_ir) | tee $(O)/ir.log
+	@echo "== IR drop"; $(call own_ir,,sustained) | tee $(O)/ir.log
+	@echo "== IR drop, four partitions"; $(call own_ir,_four,four-partitions) | tee $(O)/ir_four.log
 	@status=0; \
-	for check in targets flat_timing ir; do \
+	for check in targets flat_timing ir ir_four; do \
 	  grep -q '^check_[a-z_]*: [0-9]* passed, 0 failed' $(O)/$$check.log || status=1; \
 	done; \
-	passed=$$(cat $(O)/targets.log $(O)/flat_timing.log $(O)/ir.log | grep -c '^PASS'); \
-	failed=$$(cat $(O)/targets.log $(O)/flat_timing.log $(O)/ir.log | grep -c '^FAIL'); \
+	passed=$$(cat $(O)/targets.log $(O)/flat_timing.log $(O)/ir.log $(O)/ir_four.log | grep -c '^PASS'); \
+	failed=$$(cat $(O)/targets.log $(O)/flat_timing.log $(O)/ir.log $(O)/ir_four.log | grep -c '^FAIL'); \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
@@ -137,8 +144,13 @@ signoff:
 	  fi; \
 	}; \
 	verdict() { \
-	  signoff run "$$1"; \
+	  signoff run "$$1" --record; \
 	  case "$$(grep '^SIGNOFF' $(O)/signoff/$$2.log | tail -1)" in "SIGNOFF PASS"*) true ;; *) false ;; esac; \
+	}; \
+	top_workload() { \
+	  python3 scripts/macro_power_config.py --config signoff/hsr_top_$$1.toml \
+	    --report $(SIGNOFF_OUT)/hsr_partition_$$1/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_$$1.toml \
+	  && signoff run $(SIGNOFF_CONFIGS)/hsr_top_$$1.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_top_$$1; \
 	}; \
 	step partition-build $(MAKE) --no-print-directory hsr_partition-final hsr_partition-views; \
 	step top-build $(MAKE) --no-print-directory hsr_top-final; \
@@ -146,7 +158,10 @@ signoff:
 	step top-signoff verdict signoff/hsr_top.toml top-signoff; \
 	step partition-virus signoff run signoff/hsr_partition_virus.toml --only power,ir \
 	  --out $(SIGNOFF_OUT)/hsr_partition_virus; \
-	step top-virus signoff run signoff/hsr_top_virus.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_top_virus; \
+	step top-virus top_workload virus; \
+	step partition-four signoff run signoff/hsr_partition_four.toml --only power,ir \
+	  --out $(SIGNOFF_OUT)/hsr_partition_four; \
+	step top-four top_workload four; \
 	step ir-maps $(MAKE) --no-print-directory ir-maps; \
 	step own-checks $(MAKE) --no-print-directory own-checks; \
 	step own-checks-selftest $(MAKE) --no-print-directory own-checks-selftest; \

@@ -127,7 +127,11 @@ def main():
     parser.add_argument("--partition-share", type=float, default=0.6, help="percent of the supply")
     parser.add_argument("--top-share", type=float, default=1.8, help="percent of the supply")
     parser.add_argument("--limit", type=float, default=2.4, help="percent of the supply, both levels")
+    parser.add_argument("--workload", default="sustained", help="name of the workload, for the report")
+    parser.add_argument("--scale", type=float, default=1.25,
+                        help="power factor of the requirement's 3%%, reported beside each figure")
     args = parser.parse_args()
+    print(f"workload: {args.workload}; figures at the run's power and at {args.scale:g} times it")
 
     report = Report()
     areas = None
@@ -154,8 +158,8 @@ def main():
                 worst, where = partition_drop(args.partition_ir, rail, level, ground)
                 inner = 100 * worst / level
                 report.item(f"partition {rail}", inner <= args.partition_share,
-                            f"{1000 * worst:.2f} mV, {inner:.3f}% of {level:g} V at {where}, "
-                            f"share {args.partition_share:g}%")
+                            f"{1000 * worst:.2f} mV, {inner:.3f}% of {level:g} V at {where} "
+                            f"({args.scale * inner:.3f}% scaled), share {args.partition_share:g}%")
             except (CheckError, OSError) as error:
                 report.item(f"partition {rail}", False, str(error))
         else:
@@ -179,8 +183,8 @@ def main():
             worst, count = outer[OWN_CELLS]
             share = 100 * worst / levels["top"]
             report.item(f"top {rail} {OWN_CELLS}", share <= args.top_share,
-                        f"{1000 * worst:.2f} mV, {share:.3f}% over {count} terminals outside the partitions, "
-                        f"share {args.top_share:g}%")
+                        f"{1000 * worst:.2f} mV, {share:.3f}% ({args.scale * share:.3f}% scaled) over {count} "
+                        f"terminals outside the partitions, share {args.top_share:g}%")
         for name in names:
             if outer is None or inner is None:
                 report.item(f"top {rail} {name}", False, problem if outer is None else "no partition drop")
@@ -190,7 +194,8 @@ def main():
             total = inner + share
             report.item(f"top {rail} {name}", share <= args.top_share and total <= args.limit,
                         f"{1000 * worst:.2f} mV, {share:.3f}% over {count} terminals, share {args.top_share:g}%; "
-                        f"with the partition's {inner:.3f}%, {total:.3f}%, limit {args.limit:g}%")
+                        f"with the partition's {inner:.3f}%, {total:.3f}% ({args.scale * total:.3f}% scaled), "
+                        f"limit {args.limit:g}%")
 
     print(f"check_ir: {report.passed} passed, {len(report.failed)} failed")
     return 1 if report.failed else 0

@@ -8,6 +8,7 @@ workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 # Each partition draws its own virus power, from the partition's power check with
-# hsr_partition_virus.toml on the same partition layout (run SPV3, 51.122 mW), and not
-# the sustained workload's figure that a hardened block brings by default.
+# hsr_partition_virus.toml, and not the sustained workload's figure that a hardened block
+# brings by default. make signoff replaces the figure below with that of the partition's run on
+# the same layout (here run SPV3, layout P7).
 macro_mw.hsr_partition = 51.122
