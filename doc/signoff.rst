@@ -212,6 +212,80 @@ case                    fault                                              plann
                                                                            every item that needs it
 ======================  =================================================  ========================
 
+Surviving mutants
+-----------------
+
+Sign-off's mutant check with its default seed leaves five survivors in the partition and six at the
+top, which the sign-off excerpts in ``runs/signoff/`` list. The testbench catches 27 of 30 mutants
+over all modules and 18 of 20 in control logic in the partition, and 26 of 30 and 18 of 20 at the
+top, so both levels pass the bars. We read each survivor in the RTL against the outputs of its
+level, and ran every testbench run with each of them switched on and with none. The transfers at
+the hit and warp ports matched cycle by cycle in every run. Ten of the survivors change no output
+in any cycle, either because the changed logic equals the original or because the changed state is
+never read. The eleventh shows only with a faulty SRAM. No test was added for it, because the
+testbench drives the ports alone and the SRAM models have no faults.
+
+Partition survivors:
+
+======  ==========================================  ==============================================
+number  change                                      outcome
+======  ==========================================  ==============================================
+10      the free-page list drops page 41 from its   No output differs. The list picks the lowest
+        map at the first pick after reset           free page, and at most 30 pages are out of
+                                                    the map at once (12 open buckets, the close
+                                                    register, 16 page queue entries and the page
+                                                    picked ahead), so page 41 is never picked and
+                                                    the map never runs empty.
+13      the key, page and stamp register of bucket  No output differs. The fields are used only
+        3 keeps its value through a reset           while bucket 3 is open, or reach the row and
+                                                    close registers with their valid bits low,
+                                                    and every opening of the bucket loads them.
+17      lane 5 of the sorter compares its position  Equal logic. The position of lane 5 in run r
+        with the run count with bit 0 of the count  is 8r + 5, which is odd, and an odd position
+        set                                         is at least the count n exactly when it is at
+                                                    least n | 1.
+92      the directory writes lane B's entry into    No output differs. The slot written lies at
+        the next free slot of every bucket in       or past the bucket's fill count after the
+        every cycle                                 cycle, and a row takes only slots below the
+                                                    fill count, so every slot that a row takes was
+                                                    written later by a hit of that row.
+109     the staging half of the BIST never takes    Differs only with a faulty staging SRAM. The
+        the second operation of a March element,    staging sequence stops at element 1, address 0,
+        so after the first element it reads word 0  and its reads are no longer checked.
+        once and then writes it until the run ends  ``mbist_done`` follows the bucket sequence and
+                                                    ``mbist_fail`` stays low with fault-free SRAMs,
+                                                    as in the design. Traffic after the BIST reads
+                                                    only runs that it has written.
+======  ==========================================  ==============================================
+
+Top survivors:
+
+======  ==========================================  ==============================================
+number  change                                      outcome
+======  ==========================================  ==============================================
+5       ``look_after`` in partition 2's directory   No output differs. The register acts only
+        loses its reset and loads as in traffic     together with ``opened``, which is reset and
+                                                    stays low until a bucket opens. The first edge
+                                                    after reset loads it from the FIFO head in
+                                                    both, since the lookup register is then empty.
+6       partition 5's free-page list sets           No output differs. The map never runs empty
+        ``page_valid`` on every refill, empty map   (survivor 10 of the partition), so the design
+        or not                                      sets it on every refill too.
+13      ``!drop`` is taken out of partition 5's     Equal logic. A drop needs a held run register,
+        page read issue                             which already blocks the issue.
+16      the reset value of partition 0's bucket 7,  No output differs. A partial-row slot is read
+        slot 2, has bit 19 set                      into a row only below the fill count, so a hit
+                                                    writes it after every reset before any row
+                                                    takes it. Before that it reaches only the row
+                                                    register, with its valid bit low.
+105     partition 7's page reader loads the key of  No output differs. The key is used only when
+        the run in flight in every cycle            the run in flight is loaded, one cycle after
+                                                    its read was issued, and then holds the key of
+                                                    that read in both.
+106     partition 1's directory loads the fill      Equal logic. Without a hit in the bucket the
+        count of bucket 6 in every cycle            next fill count equals the present one.
+======  ==========================================  ==============================================
+
 Known weaknesses
 ----------------
 
@@ -220,11 +294,9 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
 * The directory's timeout has a branch for a bucket whose stamp wraps, after about 131,000 cycles
   open with the timeout off and then switched on. No testbench run reaches it, since it would take
   most of the runs' time budget.
-* Eleven mutants survive in the draws of runs SP3 and ST3 (five in the partition, six at the
-  top), within the bars; the sign-off excerpts in ``runs/signoff/`` list them. The draw moved
-  when the reset stages changed. The survivors of the earlier draw were judged from the RTL to
-  change no output (for example a free-page list that never runs dry, since at most 29 of 64
-  pages are ever held); those of the new draw have not yet been studied or answered with tests.
+* Partition survivor 109 of the mutant check removes the staging SRAMs from the BIST's read
+  checks, and no testbench run can show it, since no run can make an SRAM give a wrong read. The
+  other ten survivors change no output (section Surviving mutants).
 * A register transfer that overlaps a core reset may be performed twice, and ``reg_ack`` may rise
   while the core is in reset. The interface note states both; software rewrites the registers after
   a core reset.
