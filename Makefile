@@ -137,8 +137,20 @@ $(P)/routed.def: $(P)/route.stamp
 	@$(call pnr,flow/hsr_partition/route.tcl,$(P)/logs/route.log) || { tail -40 $(P)/logs/route.log; exit 1; }
 	@cat $(P)/reports/route.summary.txt
 
-$(P)/final.stamp: FORCE | $(P)/routed.def
-	@$(STAMP) $@ $(P)/routed.def $(partition_flow) flow/hsr_partition/final.tcl $(partition_kit) \
+$(P)/hold.stamp: FORCE | $(P)/routed.def
+	@$(STAMP) $@ $(P)/routed.def $(partition_flow) flow/hsr_partition/hold.tcl \
+	  $(PARTITION_SDCS) $(partition_route_kit) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
+
+$(P)/hold.def: export BUILD_DIR := $(P)
+$(P)/hold.def: $(P)/hold.stamp
+	@echo "fast-corner hold repair: $(P)/logs/hold.log"
+	@$(call pnr,flow/hsr_partition/hold.tcl,$(P)/logs/hold.log) || { tail -40 $(P)/logs/hold.log; exit 1; }
+	@head -1 $(P)/reports/hold_changes.rpt
+	@cat $(P)/reports/hold.summary.txt
+
+$(P)/final.stamp: FORCE | $(P)/hold.def
+	@$(STAMP) $@ $(P)/hold.def $(partition_flow) flow/hsr_partition/final.tcl $(partition_kit) \
 	  --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
 $(P)/final.def: export BUILD_DIR := $(P)

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/routed.odb
+read_db $build/hold.odb
 
 # FILL
 filler_placement $fill_masters
