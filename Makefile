@@ -234,6 +234,7 @@ doc/images/hsr_partition_%.png: $(P)/%.def flow/lib/picture.tcl
 
 include flow/scan.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # LANDING CHECKS
 .PHONY: ci

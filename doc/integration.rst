@@ -1,0 +1,398 @@
+Waverly-HSR chip integration
+============================
+
+Waverly-HSR is delivered to the chip as one hard block, ``hsr_top``, 1,142.3 x 224.9 um, with the
+eight copies of ``hsr_partition`` merged into its GDS. The chip sees its ports on three edges, one
+clock tree input per clock domain, and its supply through a bump array over the whole outline. The
+ports, registers and reset rules themselves are defined in the Waverly-HSR interface note.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``, together with ``MANIFEST.txt``, which
+lists every file with its size, its sha256 and the database or run it came from.
+
+========================================  ==========================================================
+file                                      contents
+========================================  ==========================================================
+``hsr_top.gds``                           the unit's merged layout, partitions included
+``hsr_top.lef``                           abstract of the unit
+``hsr_partition.lef``                     abstract of the partition
+``hsr_top_{ss,tt,ff}.lib``                timing models of the unit, one a corner
+``hsr_partition_{ss,tt,ff}.lib``          timing models of the partition, one a corner
+``hsr_top.v``                             the unit's final netlist with scan, partitions as cells
+``hsr_partition.v``                       the partition's final netlist with scan
+``spef/*_{ss,tt,ff}.spef``                parasitics of each level at each corner
+``sdc/*_{func,scan_shift,mbist}.sdc``     resolved constraints of each level and mode
+``ir_maps/*.png``                         drop maps of both rails and levels, sustained and virus
+========================================  ==========================================================
+
+The views are built from the post-ECO databases of both levels by default (``eco.odb``,
+``eco.def``, ``eco.v`` and the top's ``eco.gds`` in ``build/hsr_partition_eco`` and
+``build/hsr_top_eco``). Until the ECO has run,
+``make handoff HANDOFF_SOURCE=base`` builds them from the levels' own final databases, and
+``HANDOFF_OUT`` names another output folder. The target reads the level folders and sign-off's
+outputs and writes nothing into them, so it never starts a level's build.
+
+The target fails when an input is missing. It also fails, after writing every view, when a file
+would come from a different layout than the one handed off. That happens when the GDS is older than
+its DEF, or when a sign-off run that gave a drop map read another DEF. Parasitics are copied from
+sign-off when its run read the same DEF, and are otherwise extracted by the router from the final
+database, which the manifest states.
+
+Outline and pins
+----------------
+
+The unit is 1,142.316 x 224.910 um. Four partitions sit north of a 38.07 um spine and four south of
+it, with 11.99 um channels between them. Signal pins lie in three places: the mouth of the centre
+channel on the north and south edges, the west end of the spine, and the mouths of the other two
+channels, which carry the scan chains. The floorplan gives each group its edge and span, measured
+along the edge from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - span (um)
+     - layers
+   * - core side
+     - ``clk``, ``rst_n``, ``hit0..3_valid``, ``hit0..3_ready``, ``hit0..3_data``,
+       ``mbist_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail`` (206 pins)
+     - north
+     - x 565.464 to 576.852
+     - M3, M5, M7
+   * - warp ports
+     - ``warp0..1_valid``, ``_ready``, ``_data``, ``_key``, ``_mask``, ``_last`` (302 pins)
+     - south
+     - x 565.464 to 576.852
+     - M3, M5, M7
+   * - register port and test control
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_rdata``, ``scan_en``, ``test_mode`` (75 pins)
+     - west
+     - y 94.42 to 130.49
+     - M4, M6
+   * - scan chains 0 to 7
+     - ``scan_in``, ``scan_out``
+     - north
+     - x 276.888 to 288.276
+     - M3, M5, M7
+   * - scan chains 8 to 15
+     - ``scan_in``, ``scan_out``
+     - north
+     - x 854.040 to 865.428
+     - M3, M5, M7
+   * - scan chains 16 to 23
+     - ``scan_in``, ``scan_out``
+     - south
+     - x 276.888 to 288.276
+     - M3, M5, M7
+   * - scan chains 24 to 31
+     - ``scan_in``, ``scan_out``
+     - south
+     - x 854.040 to 865.428
+     - M3, M5, M7
+
+Inside a span the pin placer sets the order at every build, and it interleaves the groups over the
+layers at the minimum track distance, so the bits of one bus are not contiguous and a pin can move
+between builds. The abstract holds every pin's shape, and chip routing must take the order from the
+abstract of the build that is handed off. The north and south spans are the centre channel, so the
+chip's hit and warp buses arrive straight down the middle of the unit.
+
+The partition's own pins all lie on its spine-facing edge on M5, west to east in this order:
+``config_flush`` and ``config_timeout``, the four ingress lanes, ``ingress_credit``, ``clk`` at x
+138.30, the egress pull, announcement and beat groups, ``rst_n`` and ``reset_done``, BIST, and the
+scan and test pins. Its supply pins are its M6 straps. The chip does not connect to them, since
+the unit's own grid joins them.
+
+Clocks
+------
+
+Both clocks enter as single pins and are buffered inside the unit. The constraints count every
+port budget from the mean clock arrival at the unit's registers, so the chip's tree must balance
+the unit's clock pins to that mean at each corner. The timing models carry the insertion as the
+minimum and maximum clock tree paths of ``clk`` and ``reg_clk``, so a chip tree built from the
+models sees it directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+     - from
+   * - ``clk``, mean arrival at the unit's registers
+     - 472.7
+     - 366.9
+     - 307.6
+     - sign-off ``clocks``, run ST3
+   * - ``reg_clk``, mean arrival at its registers
+     - 482.5
+     - 341.9
+     - 261.9
+     - sign-off ``clocks``, run ST3
+   * - ``clk``, mean arrival inside a partition from its pin
+     - 196
+     - not recorded
+     - not recorded
+     - sign-off ``clocks``, run SP3
+   * - ``clk`` tree path of the unit's model, shortest to longest
+     - 379.0 to 453.8
+     - 300.5 to 364.5
+     - 254.6 to 313.6
+     - hand-off models, base layouts
+   * - ``reg_clk`` tree path of the unit's model
+     - 477.9 to 489.3
+     - 338.4 to 346.9
+     - 258.7 to 265.9
+     - hand-off models, base layouts
+   * - ``clk`` tree path of the partition's model
+     - 158.8 to 209.9
+     - 121.3 to 162.6
+     - 99.4 to 137.7
+     - hand-off models, base layouts
+
+Tree paths are read at a 20 ps transition on the clock pin. The figures of runs ST3 and SP3 were
+taken on the layouts before the mend of the SRAM supply vias and must be refreshed from the next
+whole sign-off of both levels. The model figures come from the rebuilt layouts, which carry the
+mend.
+
+The insertion is above the specification's cap of 300 ps at SS, of which 180 ps inside a partition.
+The port budgets do not depend on it, since they count from the mean arrival, but the chip's tree
+must drive the unit's ``clk`` pin about 470 ps (SS) to 310 ps (FF) ahead of the chip's registers
+that exchange data with the unit. The chip's own tree will not scale across corners exactly as the
+unit's does, and the difference comes out of the port budgets below.
+
+Port budgets
+------------
+
+The chip receives the share of each cycle that the unit leaves outside. The figures are external
+delays against the named clock at the unit's mean register arrival. The minimum external delay is
+0 on every port, so the chip's inputs to the unit may change no earlier than that point, and the
+chip's capture of the unit's outputs can have no hold requirement beyond it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - chip's share in (ps)
+     - chip's share out (ps)
+     - modes
+   * - hit ports
+     - clk
+     - 450
+     - 450
+     - func, mbist
+   * - warp ports
+     - clk
+     - 500
+     - 500
+     - func, mbist
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``mbist_*``, ``scan_out``
+     - clk
+     - 450
+     - 500
+     - func, mbist
+   * - every ``clk`` port
+     - clk (10 ns)
+     - 4000
+     - 4000
+     - scan_shift
+   * - register port
+     - reg_clk
+     - 4000
+     - 4000
+     - all
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - bound of 1000 from the pin, no hold check
+     -
+     - all
+
+Every input was timed as driven by ``BUFx4_ASAP7_75t_L`` and every output into 10 fF. A chip
+driver that is weaker, or a load that is larger, must be checked against the models. The resolved
+constraints in ``sdc/`` hold these settings with the case analysis of each mode, and read nothing
+else. The budgets are derived in the Waverly-HSR timing constraints note, section Top port
+budgets.
+
+Power and bumps
+---------------
+
+Power was computed at TT (0.70 V) from the testbench's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - a partition (mW)
+     - unit (mW)
+     - drop in a partition, VDD and VSS
+     - drop at the unit's own cells, VDD and VSS
+     - from
+   * - sustained (``workload``)
+     - 30.7
+     - 265.2
+     - 0.33%, 0.32%
+     - 0.93%, 0.92%
+     - runs SP3, ST3
+   * - power virus (``virus``)
+     - 51.1
+     - 428
+     - 0.55%, 0.63%
+     - 1.42%, 1.40%
+     - runs SPV3, STV3
+
+SRAM power is the specification's fixed figure per macro (3.0 mW for ``fakeram_256x128`` and 2.5 mW
+for ``fakeram7_64x256``, 11 mW a partition), so every power and drop figure is an estimate. The drop
+limit is 3% per rail at 1.25 times the sustained power, which is 2.4% at the sustained power, shared
+as 0.6% inside a partition and 1.8% from the bumps to the unit's cells. The virus exceeds the
+partition's share on VSS and is the target of the pending IR ECO. These figures were taken on the
+layouts before the via mend and must be refreshed.
+
+The bumps are 16 um pads on a 50 um grid over the whole outline, 22 columns by 4 rows, with the
+first pad centred at (46.158, 37.455) um. VDD and VSS alternate along both axes, VDD where the sum
+of column and row is even, so each rail has 44 bumps. Each pad lands on the unit's M9 straps, and
+sign-off takes five source points on the straps under each pad (``signoff/hsr_top_bumps.toml``).
+At the sustained power a VDD bump carries about 265.2 mW / 0.70 V / 44 = 8.6 mA, and 13.9 mA under
+the virus.
+
+The abstract's supply pins are only the ends of the unit's rails and straps at the die edge (M1, M2
+and M6 to M9), as the layout's DEF gives them. The chip must connect the unit through the bump array
+and not through those edge shapes.
+
+Reset and modes
+---------------
+
+``scan_en``, ``test_mode`` and ``mbist_mode`` select the mode and are static. The chip must hold
+them at 0 for functional operation and change them only while the unit is idle.
+
+Power-up in ``func``:
+
+#. Start ``clk`` (1.0 GHz) and ``reg_clk`` (100 MHz) with both resets low.
+#. Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk``
+   cycles, with the clocks running.
+#. Release both. The hit ports become ready at the tenth rising edge of ``clk`` after ``rst_n``
+   rises, and bit 0 of ``STATUS`` reads 1 once every partition is out of reset.
+#. Write ``HASH_SEED`` and ``FLUSH_TIMEOUT`` if the reset values do not suit.
+
+Either reset can be pulsed alone. A core reset drops the hits and warps in flight, and a warp cut
+off in mid-transfer is never completed, so the chip's shader side must discard a warp without its
+last beat. The registers return to their reset values, so software writes them again after a core
+reset. A register transfer that overlaps the core reset may be performed twice.
+
+With ``test_mode`` high, every clock gate is open and both reset synchronizers pass their pin
+straight through to the reset trees. Traffic must never run in that state. After scan or BIST the
+unit's state is undefined, so the chip pulses both resets, with the mode inputs back at 0, before
+traffic starts.
+
+Scan
+----
+
+The unit has 32 scan chains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` through one
+chain of partition ``i / 4`` (rounded down) and the top's flip-flops nearest that partition. Shift
+runs with ``scan_en`` and ``test_mode`` at 1, ``mbist_mode`` at 0, and both clocks at 100 MHz in
+phase from the tester. The scan cells have an inverting output only, so some chains give the
+inverse of the shifted value, as listed below. Chains 1 and 2 each hold one lock-up latch
+(``DLLx1``) where they change between ``clk`` and ``reg_clk`` flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - partition
+     - lengths
+     - inverting
+   * - 0 to 3
+     - ``u_partition_0``
+     - 3,365, 3,367, 3,365, 3,366
+     - 0, 1, 2
+   * - 4 to 7
+     - ``u_partition_1``
+     - 3,365, 3,367, 3,365, 3,366
+     - 4, 5, 6
+   * - 8 to 11
+     - ``u_partition_2``
+     - 3,365, 3,367, 3,365, 3,366
+     - 8, 9, 10
+   * - 12 to 15
+     - ``u_partition_3``
+     - 3,365, 3,367, 3,366, 3,366
+     - 12, 13
+   * - 16 to 19
+     - ``u_partition_4``
+     - 3,365, 3,367, 3,365, 3,366
+     - 16, 17, 18
+   * - 20 to 23
+     - ``u_partition_5``
+     - 3,365, 3,367, 3,366, 3,366
+     - 20, 21
+   * - 24 to 27
+     - ``u_partition_6``
+     - 3,365, 3,367, 3,365, 3,366
+     - 24, 25, 26
+   * - 28 to 31
+     - ``u_partition_7``
+     - 3,365, 3,367, 3,366, 3,366
+     - 28, 29
+
+Each chain holds 3,096 or 3,097 partition flip-flops and 269 or 270 top flip-flops, so a full load
+takes 3,367 shift cycles. These lengths come from the scan shift check's last report, which ran on
+the placed netlists before the latest rebuild of both levels. The handed-off netlists hold the same
+totals (12,385 scan cells in a partition, 8,627 in the top and two lock-up latches), but stitching
+follows placement, so the lengths must be refreshed from ``make scan-check-top``.
+
+Scan capture is not a timed mode. The constraints time only shift, at 10 ns, and the functional
+modes with ``test_mode`` at 0. At-speed capture would need a mode of its own.
+
+Memory BIST
+-----------
+
+BIST tests the four SRAMs of every partition at once with March C-.
+
+#. Set ``mbist_mode`` to 1 with ``scan_en`` and ``test_mode`` at 0, and ``clk`` at 1.0 GHz. The
+   hit ports go not ready and the warp ports idle.
+#. Raise ``mbist_start`` for one cycle. ``mbist_done`` falls in the next cycle.
+#. Wait for ``mbist_done`` to rise, at most 2,600 cycles later.
+#. Read ``mbist_fail`` while ``mbist_done`` is high. A 1 means that some SRAM gave a wrong read.
+   Both bits can also be read through the register port, as bits 16 and 17 of ``STATUS``.
+#. Set ``mbist_mode`` back to 0 and pulse ``rst_n`` before traffic, since BIST overwrites the
+   SRAMs.
+
+BIST with ``test_mode`` also at 1 is the power virus (428 mW). The chip's test program should keep
+``test_mode`` at 0 during BIST until the IR ECO has met the virus's drop.
+
+What the views assume
+---------------------
+
+* The SRAMs have a typical Liberty view only. Every corner's model times them from that view with
+  10% derate on their cells, so every path through an SRAM is an estimate at SS and FF.
+* Each level's model was written in a session of its own corner, on the routed database with the
+  router's extraction, from the ``func`` clocks without driving cells and without the modes' case
+  analysis. The models therefore hold the port arcs of every mode, and the chip's own case
+  analysis on ``scan_en``, ``test_mode`` and ``mbist_mode`` picks them.
+* The unit's model sees each partition through the partition's model, not through its netlist.
+* The model writer leaves path exceptions with ``-through`` or ``-to`` out of a model. The unit has
+  such exceptions only between ``clk`` and ``reg_clk``, which meet inside the register block, so no
+  port arc depends on them.
+* Each abstract blocks every metal layer that its level uses over the whole outline (M1 to M9 for
+  the unit, M1 to M6 for a partition). The chip cannot route over the unit.
+* The kit's extraction rules hold one model, so each level's three SPEF files are one extraction.
+  They are sign-off's when the level's last sign-off read the handed-off DEF, and otherwise the
+  router's own extraction without sign-off's via resistances. The manifest names which.
+
+Open points
+-----------
+
+* The views come from the base layouts. They must be built again from the post-ECO databases, and
+  both levels need a whole sign-off on the layouts that are handed off.
+* The drop maps come from sign-off runs on the earlier layouts, so the hand-off target fails on
+  them until both levels' sign-off and virus runs are repeated.
+* Clock insertion exceeds the specification's cap at both levels.
+* The virus exceeds the partition's VSS drop share.
+* Scan chain lengths and inversions must be refreshed on the handed-off netlists.
+* Parasitics are the router's extraction until each level's sign-off runs on the handed-off
+  layout.
