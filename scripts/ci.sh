@@ -56,6 +56,10 @@ step scan-selftest make scan-selftest
 step reset-xcheck make xcheck
 step reset-xcheck-selftest make xcheck-selftest
 
+# OWN SIGN-OFF AND HAND-OFF CHECKS ON THEIR BAD INPUTS
+step own-checks-selftest make own-checks-selftest
+step handoff-selftest make handoff-selftest
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
