@@ -233,6 +233,7 @@ doc/images/hsr_partition_%.png: $(P)/%.def flow/lib/picture.tcl
 -include flow/hsr_top/rules.mk
 
 include flow/scan.mk
+include flow/eco.mk
 include flow/signoff.mk
 include flow/handoff.mk
 
