@@ -119,16 +119,17 @@ during the RTL.
      - serious
      - Clock gates take their test enable from ``test_mode``; the virus run holds ``test_mode``
        high during BIST, so every gate is open. IR is also checked on the four-partition run.
-     - testbench run ``virus``; IR on the virus's activity (runs SPV3, STV3). IR on the
-       four-partition activity has not been run yet.
+     - testbench run ``virus``; IR on the virus's activity (runs SPV9, STV10, and SPE9 after the
+       ECO) and on the four-partition activity (runs SPF9, STF10), both in ``make signoff``
    * - S5
      - No limit on clock insertion: 250 ps in the top and 150 ps in a partition use up the warp
        ports' output budget after both trees are built.
      - serious
      - Port budgets count from the mean clock arrival at the registers, so insertion is not spent
        from them; the insertion delay is still capped at 300 ps at the slow corner, 180 ps of it in
-       a partition. Not met yet: the partition's tree is 196 ps mean (run SP3) and the top's
-       registers see 473 ps (run ST3), both listed as open.
+       a partition. Not met: the partition's tree is 195.8 ps mean (run SP9) and the top's
+       registers see 480.2 ps (run ST10), both listed as open; a designed trunk at the top (T9)
+       did no better.
      - clock tree reports at both levels; port timing in sign-off
    * - S6
      - Ten accepted hits wait in an ingress FIFO when the flush command arrives on its own path;

@@ -310,7 +310,14 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
   figures, so power, IR drop and every path through an SRAM are estimates.
 * Sign-off's DRC runs on a sample of about a fifth of each die's windows. A rule broken only over
   some macros can pass at one level: the partition's run SP3 passed while the top's run ST3 found
-  M4.W.3 at the SRAM supply vias inside every partition copy.
+  M4.W.3 at the SRAM supply vias inside every partition copy. On P9 the partition's DRC ran with
+  sign-off's own draw (run SP9) and with seeds 1 to 4 (run SD9), all without a marker. The draws
+  overlap, so together they cover 137 of the 280 windows (48.9%), counted with
+  ``scripts/drc_windows.py``; each seed after the first added fewer new windows (32, 21, 16, 12).
+  The top's DRC ran with its own draw only (run ST10, 529 of 2,645 windows, 20%); its run with a
+  further seed was cut short when the disk filled and has not been repeated. The partition's
+  windows repeat eight times inside the top, so the top's draw adds partition windows that the
+  partition's runs may not have drawn.
 * The four clock leaf nets that drive the partitions' clk pins take the default routing rule
   rather than the tree's double spacing, to give the pin fields their tracks. No check judges
   crosstalk on them.

@@ -264,3 +264,102 @@ one, gives the paths, the cause and what followed.
      - not run
      - not run
      - `ST3 <st3_top_signoff.rst>`_
+   * - T9
+     - top
+     - clock trunk attempts C1 to C3s; C3s routed, not adopted
+     - +14.4
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - see record
+     - 82.9% utilization
+     - `T9 <t9_top_clock_trunk.rst>`_
+   * - SP8
+     - partition
+     - whole sign-off of P8 from a clean clone (commit ``75c3ba6``), stopped after slack failed
+     - +47.1
+     - 0
+     - -1.1 (FF, five input ports)
+     - 0
+     - 0 (drc passes)
+     - 40,144
+     - 53.7% utilization
+     - `P9 <p9_partition_fast_hold.rst>`_
+   * - P9
+     - partition
+     - final, fast-corner hold stage on the inputs (commit ``8d1f956``)
+     - +38.7
+     - 0
+     - +1.7 (FF, with 10 ps guard band)
+     - 0
+     - 0
+     - 40,152
+     - 53.7% utilization
+     - `P9 <p9_partition_fast_hold.rst>`_
+   * - T10
+     - top
+     - final on P9, T8's flow
+     - +14.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 41,435
+     - 83.0% utilization
+     - `T8 cells <t8_top_cells.rst>`_
+   * - SP9
+     - partition
+     - whole sign-off of P9 from a clean clone, SIGNOFF PASS
+     - +47.1
+     - 0
+     - +3.1
+     - 0
+     - 0 (56 of 280 windows)
+     - 33,846 synthesized
+     - 30.7 mW; drop 0.32%
+     - `P9 <p9_partition_fast_hold.rst>`_
+   * - ST10
+     - top
+     - whole sign-off of T10 from a clean clone, 27 passed, mutants stopped by a tool error
+     - +15.7
+     - 0
+     - +2.9
+     - 0
+     - 0 (529 of 2,645 windows)
+     - 23,575 synthesized
+     - 265.6 mW; drop 1.04%
+     - this table
+   * - SD9
+     - partition
+     - sign-off's drc alone on P9 with seeds 1 to 4 (``--only drc --seed N``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in each; 137 of 280 windows drawn at least once with SP9's draw
+     - not run
+     - not run
+     - this table
+   * - PE9
+     - partition
+     - power-virus IR ECO on P9 (``make hsr_partition-eco``)
+     - +38.7
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 40,152; 34 clock buffers moved
+     - 53.7% utilization
+     - `PE1 <pe1_partition_virus_eco.rst>`_
+   * - SPE9
+     - partition
+     - whole sign-off of PE9 with the virus's activity; 29 checks pass, record fails (no earlier row)
+     - +47.1
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 33,846 synthesized
+     - 51.2 mW; drop 0.44% (VDD), 0.47% (VSS)
+     - `PE1 <pe1_partition_virus_eco.rst>`_
