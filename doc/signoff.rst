@@ -20,9 +20,15 @@ Running
    ``signoff/hsr_top_virus.toml``, ``--only power,ir``) and with the sustained workload on four
    partitions (``signoff/hsr_partition_four.toml``, ``signoff/hsr_top_four.toml``), and drop maps of
    the sustained workload and the virus (``ir-maps``, in ``build/ir_maps/``),
+#. the partition's power-virus ECO (``hsr_partition-eco``) and its whole sign-off with the virus's
+   activity (``signoff/hsr_partition_eco.toml``), and power and drop of the ECO'd partition on the
+   sustained workload (``signoff/hsr_partition_eco_workload.toml``),
 #. the own checks and their self-test (``own-checks``, ``own-checks-selftest``),
 #. the floorplan check (``hsr_top-check``), the scan shift checks (``scan-check-partition``,
    ``scan-check-top``) and the reset X check (``xcheck``).
+
+The virus runs on the base levels measure the ECO's start, so their steps pass once power and
+drop have been computed, whatever the drop. The ECO's own sign-off judges the drop.
 
 A copy of a partition draws one power for the master at the top. For the virus and the four-partition
 runs, ``scripts/macro_power_config.py`` writes the top's configuration into ``build/signoff_configs/``

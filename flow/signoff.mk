@@ -147,6 +147,11 @@ signoff:
 	  signoff run "$$1" --record; \
 	  case "$$(grep '^SIGNOFF' $(O)/signoff/$$2.log | tail -1)" in "SIGNOFF PASS"*) true ;; *) false ;; esac; \
 	}; \
+	measured() { \
+	  config=$$1; name=$$2; shift 2; \
+	  signoff run "$$config" --only power,ir "$$@"; \
+	  grep -q '^PASS  power' $(O)/signoff/$$name.log && grep -q '^\(PASS\|FAIL\)  ir' $(O)/signoff/$$name.log; \
+	}; \
 	top_workload() { \
 	  python3 scripts/macro_power_config.py --config signoff/hsr_top_$$1.toml \
 	    --report $(SIGNOFF_OUT)/hsr_partition_$$1/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_$$1.toml \
@@ -156,12 +161,16 @@ signoff:
 	step top-build $(MAKE) --no-print-directory hsr_top-final; \
 	step partition-signoff verdict signoff/hsr_partition.toml partition-signoff; \
 	step top-signoff verdict signoff/hsr_top.toml top-signoff; \
-	step partition-virus signoff run signoff/hsr_partition_virus.toml --only power,ir \
+	step partition-virus measured signoff/hsr_partition_virus.toml partition-virus \
 	  --out $(SIGNOFF_OUT)/hsr_partition_virus; \
 	step top-virus top_workload virus; \
 	step partition-four signoff run signoff/hsr_partition_four.toml --only power,ir \
 	  --out $(SIGNOFF_OUT)/hsr_partition_four; \
 	step top-four top_workload four; \
+	step partition-eco $(MAKE) --no-print-directory hsr_partition-eco; \
+	step partition-eco-signoff verdict signoff/hsr_partition_eco.toml partition-eco-signoff; \
+	step partition-eco-sustained signoff run signoff/hsr_partition_eco_workload.toml --only power,ir \
+	  --out $(SIGNOFF_OUT)/hsr_partition_eco_workload; \
 	step ir-maps $(MAKE) --no-print-directory ir-maps; \
 	step own-checks $(MAKE) --no-print-directory own-checks; \
 	step own-checks-selftest $(MAKE) --no-print-directory own-checks-selftest; \
