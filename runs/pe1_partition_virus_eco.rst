@@ -196,10 +196,41 @@ Two runs of the script on the same start wrote the same DEF, byte for byte. The 
 the ECO's views equals the start's outside the obstructions, which ``make`` compares. A LEF with
 a changed ``SIZE`` made that step fail.
 
+On P9 (PE9) and its whole sign-off (SPE9)
+-----------------------------------------
+
+The partition's hold stage (record P9) changed P8 by eight hold buffers before this ECO was
+committed. ``make hsr_partition-eco`` on P9 moved the same 34 clock buffers and added the same
+straps, and the flow read setup +38.7 ps at SS and hold +6.5 ps at FF afterwards. The whole
+sign-off of ``signoff/hsr_partition_eco.toml`` on it (run SPE9) passed 29 checks, frozen, slack,
+drc, gatesim, mutants, power and ir among them, and failed one::
+
+    PASS  frozen       7 of 7 items passed, 143 s
+    PASS  slack        72 of 72 items passed, 379 s
+    PASS  ir           2 of 2 items passed, 1361 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for hsr_partition_eco: run once with --record, and commit it
+    SIGNOFF FAIL hsr_partition_eco (not signed off): 29 passed; failed: record
+
+The record check compares a run's figures with the last recorded ones, and this configuration had
+none, so the run must be repeated with ``--record`` (as ``make signoff`` does) to give a verdict.
+
+=====================================  ================  ================
+figure                                 SPV9 (P9)         SPE9 (PE9)
+=====================================  ================  ================
+virus power                            51.13 mW          51.17 mW
+drop VDD (at 1.25 times)               0.56% (0.70%)     0.44% (0.55%)
+drop VSS (at 1.25 times)               0.62% (0.78%)     0.47% (0.58%)
+setup WNS, sign-off                    +47.1 ps (SP9)    +47.1 ps
+hold WNS, sign-off                     +3.1 ps (SP9)     +2.7 ps
+clock latency at SS, mean              195.8 ps (SP9)    196.5 ps
+=====================================  ================  ================
+
 Not run or not finished
 -----------------------
 
 * ``drc`` samples 56 of the 280 windows, which may not cover the new straps.
-* The whole sign-off of the ECO's layout, and the top with the ECO's views.
+* A whole sign-off of the ECO's layout that gives a verdict (SPE9 lacked its record), and the top
+  with the ECO's views.
 * The script's timing failure branch has not been seen to stop a run. Its routing branch has
   (the 712 ``Rect Only`` markers).
