@@ -61,6 +61,15 @@ own-ir:
 	@$(call own_ir,,sustained)
 	@$(call own_ir,_four,four-partitions)
 
+# After the IR ECO both levels answer for the virus, on the ECO's layouts.
+PE ?= build/hsr_partition_eco
+TE ?= build/hsr_top_eco
+
+.PHONY: own-ir-eco
+own-ir-eco:
+	@$(call check_ir,$(SIGNOFF_OUT)/hsr_partition_eco/ir,$(SIGNOFF_OUT)/hsr_top_eco/ir,$(TE)/eco.def,$(PE)/hsr_partition.lef,\
+	  --partition-layout $(PE)/eco.def --top-layout $(TE)/eco.def --workload virus-after-eco)
+
 # ALL OWN CHECKS
 # Every check runs on what exists, and a missing input fails its items.
 own-checks:
@@ -157,6 +166,11 @@ signoff:
 	    --report $(SIGNOFF_OUT)/hsr_partition_$$1/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_$$1.toml \
 	  && signoff run $(SIGNOFF_CONFIGS)/hsr_top_$$1.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_top_$$1; \
 	}; \
+	top_eco_verdict() { \
+	  python3 scripts/macro_power_config.py --config signoff/hsr_top_eco.toml \
+	    --report $(SIGNOFF_OUT)/hsr_partition_eco/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_eco.toml \
+	  && verdict $(SIGNOFF_CONFIGS)/hsr_top_eco.toml top-eco-signoff; \
+	}; \
 	step partition-build $(MAKE) --no-print-directory hsr_partition-final hsr_partition-views; \
 	step top-build $(MAKE) --no-print-directory hsr_top-final; \
 	step partition-signoff verdict signoff/hsr_partition.toml partition-signoff; \
@@ -171,6 +185,9 @@ signoff:
 	step partition-eco-signoff verdict signoff/hsr_partition_eco.toml partition-eco-signoff; \
 	step partition-eco-sustained signoff run signoff/hsr_partition_eco_workload.toml --only power,ir \
 	  --out $(SIGNOFF_OUT)/hsr_partition_eco_workload; \
+	step top-eco $(MAKE) --no-print-directory hsr_top-eco-ir; \
+	step top-eco-signoff top_eco_verdict; \
+	step own-ir-eco $(MAKE) --no-print-directory own-ir-eco; \
 	step ir-maps $(MAKE) --no-print-directory ir-maps; \
 	step own-checks $(MAKE) --no-print-directory own-checks; \
 	step own-checks-selftest $(MAKE) --no-print-directory own-checks-selftest; \
