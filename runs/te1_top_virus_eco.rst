@@ -114,17 +114,17 @@ same instance powers, so they show the grid's effect at constant power and are n
 result. A copy's drop is the top's drop at its pins. The partition's own drop is added in the
 last two columns, from its virus run named in the row.
 
-=============================  ======  ======  ===========  ===========  ===========  ===========
-run                            own     own     copies VDD   copies VSS   worst copy   worst copy
-                               VDD     VSS                               + partition  + partition
-                                                                         VDD          VSS
-=============================  ======  ======  ===========  ===========  ===========  ===========
-STV3 on T7, sign-off           1.42%   1.40%   0.52-0.67%   0.48-0.65%   1.23% (SPV3) 1.28% (SPV3)
-own solve, start (T10)         1.21%   1.26%   0.52-0.67%   0.48-0.65%   1.23% (SPV3) 1.28% (SPV3)
-own solve, ECO                 1.01%   1.03%   0.52-0.67%   0.48-0.65%   1.23% (SPV3) 1.28% (SPV3)
-start (T10), sign-off          1.23%   running running      running      running      running
-ECO, sign-off                  0.96%   0.89%   0.52-0.67%   0.48-0.65%   1.11% (ECO)  1.12% (ECO)
-=============================  ======  ======  ===========  ===========  ===========  ===========
+=============================  ======  ======  ===========  ===========  =============  =============
+run                            own     own     copies VDD   copies VSS   worst copy     worst copy
+                               VDD     VSS                               + partition    + partition
+                                                                         VDD            VSS
+=============================  ======  ======  ===========  ===========  =============  =============
+STV3 on T7, sign-off           1.42%   1.40%   0.52-0.67%   0.48-0.65%   1.23% (SPV3)   1.28% (SPV3)
+own solve, start (T10)         1.21%   1.26%   0.52-0.67%   0.48-0.65%   1.23% (SPV3)   1.28% (SPV3)
+own solve, ECO                 1.01%   1.03%   0.52-0.67%   0.48-0.65%   1.23% (SPV3)   1.28% (SPV3)
+STV10 on T10, sign-off         1.23%   1.25%   0.52-0.67%   0.48-0.65%   1.24% (SPV9)   1.27% (SPV9)
+ECO, sign-off (partial run)    0.96%   0.89%   0.52-0.67%   0.48-0.65%   1.11% (SPE9)   1.12% (SPE9)
+=============================  ======  ======  ===========  ===========  =============  =============
 
 At 1.25 times the power the own-solve figures of the ECO are 1.26% and 1.28%. The copies do not
 move, since they are fed by M7 straps over the partitions, which the ECO leaves alone. After the
