@@ -125,20 +125,20 @@ models sees it directly.
      - FF
      - from
    * - ``clk``, mean arrival at the unit's registers
-     - 472.7
-     - 366.9
-     - 307.6
-     - sign-off ``clocks``, run ST3
+     - 480.2
+     - 377.6
+     - 319.5
+     - sign-off ``clocks``, run ST10
    * - ``reg_clk``, mean arrival at its registers
-     - 482.5
-     - 341.9
+     - 484.9
+     - 342.3
      - 261.9
-     - sign-off ``clocks``, run ST3
+     - sign-off ``clocks``, run ST10
    * - ``clk``, mean arrival inside a partition from its pin
-     - 196
-     - not recorded
-     - not recorded
-     - sign-off ``clocks``, run SP3
+     - 195.8
+     - 148.1
+     - 122.0
+     - sign-off ``clocks``, run SP9
    * - ``clk`` tree path of the unit's model, shortest to longest
      - 379.0 to 453.8
      - 300.5 to 364.5
@@ -155,9 +155,9 @@ models sees it directly.
      - 99.4 to 137.7
      - hand-off models, base layouts
 
-Tree paths are read at a 20 ps transition on the clock pin. The figures of runs ST3 and SP3 were
-taken on the layouts before the mend of the SRAM supply vias and must be refreshed from the next
-whole sign-off of both levels. The model figures come from the rebuilt layouts, which carry the
+Tree paths are read at a 20 ps transition on the clock pin. The sign-off figures are those of the
+base layouts P9 and T10; the ECO moves gated-clock buffers and changes them by about 1 ps (run
+SPE9: 196.5 ps at SS in the partition). The model figures come from the rebuilt layouts, which carry the
 mend.
 
 The insertion is above the specification's cap of 300 ps at SS, of which 180 ps inside a partition.
@@ -235,23 +235,34 @@ Power was computed at TT (0.70 V) from the testbench's activity.
      - from
    * - sustained (``workload``)
      - 30.7
-     - 265.2
-     - 0.33%, 0.32%
-     - 0.93%, 0.92%
-     - runs SP3, ST3
-   * - power virus (``virus``)
+     - 265.6
+     - 0.32%, 0.31%
+     - 1.04%, 1.04%
+     - runs SP9, ST10
+   * - sustained, four partitions (``four_partitions``)
+     - 33.7
+     - 289.1
+     - 0.34%, 0.32%
+     - 1.06%, 1.07%
+     - runs SPF9, STF10
+   * - power virus (``virus``), before the ECO
      - 51.1
-     - 428
-     - 0.55%, 0.63%
-     - 1.42%, 1.40%
-     - runs SPV3, STV3
+     - 428.1
+     - 0.56%, 0.62%
+     - 1.23%, 1.25%
+     - runs SPV9, STV10
+   * - power virus (``virus``), after the ECO
+     - 51.2
+     - 428.0
+     - 0.44%, 0.47%
+     - 0.96%, 0.89%
+     - run SPE9 and the top ECO's partial run
 
 SRAM power is the specification's fixed figure per macro (3.0 mW for ``fakeram_256x128`` and 2.5 mW
 for ``fakeram7_64x256``, 11 mW a partition), so every power and drop figure is an estimate. The drop
 limit is 3% per rail at 1.25 times the sustained power, which is 2.4% at the sustained power, shared
 as 0.6% inside a partition and 1.8% from the bumps to the unit's cells. The virus exceeds the
-partition's share on VSS and is the target of the pending IR ECO. These figures were taken on the
-layouts before the via mend and must be refreshed.
+partition's share on VSS before the IR ECO and is within it after.
 
 The bumps are 16 um pads on a 50 um grid over the whole outline, 22 columns by 4 rows, with the
 first pad centred at (46.158, 37.455) um. VDD and VSS alternate along both axes, VDD where the sum
