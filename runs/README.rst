@@ -363,3 +363,37 @@ one, gives the paths, the cause and what followed.
      - 33,846 synthesized
      - 51.2 mW; drop 0.44% (VDD), 0.47% (VSS)
      - `PE1 <pe1_partition_virus_eco.rst>`_
+   * - SPV9, STV10
+     - both
+     - power and drop of P9 and T10 with the virus's activity (``--only power,ir``), the ECO's start
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 51.1 mW, 0.56% and 0.62% (over 0.6%); top 428.1 mW, own cells 1.23% and 1.25%
+     - `MS2 <ms2_clean_clone_signoff.rst>`_
+   * - SPF9, STF10
+     - both
+     - power and drop of P9 and T10 with the four-partition activity (``--only power,ir``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 33.7 mW, 0.34% and 0.32%; top 289.1 mW, own cells 1.06% and 1.07%
+     - `MS2 <ms2_clean_clone_signoff.rst>`_
+   * - TE10
+     - top
+     - power-virus IR ECO on T10 with PE9 (``make hsr_top-eco-ir``); partial sign-off of frozen,
+       electrical, slack, power and ir passes
+     - +9.0
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 41,435; 51 clock buffers moved
+     - 428.0 mW; own cells 0.96% and 0.89%
+     - `TE1 <te1_top_virus_eco.rst>`_
