@@ -397,3 +397,14 @@ one, gives the paths, the cause and what followed.
      - 41,435; 51 clock buffers moved
      - 428.0 mW; own cells 0.96% and 0.89%
      - `TE1 <te1_top_virus_eco.rst>`_
+   * - SPE9R
+     - partition
+     - whole sign-off of PE9 with the virus's activity and ``--record``, SIGNOFF PASS
+     - +47.1
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 33,846 synthesized
+     - 51.2 mW; drop 0.44% (VDD), 0.47% (VSS)
+     - `PE1 <pe1_partition_virus_eco.rst>`_

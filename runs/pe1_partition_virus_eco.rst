@@ -213,7 +213,9 @@ drc, gatesim, mutants, power and ir among them, and failed one::
     SIGNOFF FAIL hsr_partition_eco (not signed off): 29 passed; failed: record
 
 The record check compares a run's figures with the last recorded ones, and this configuration had
-none, so the run must be repeated with ``--record`` (as ``make signoff`` does) to give a verdict.
+none. The run repeated with ``--record`` (SPE9R, as ``make signoff`` runs it) passed whole::
+
+    SIGNOFF PASS hsr_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 =====================================  ================  ================
 figure                                 SPV9 (P9)         SPE9 (PE9)
@@ -230,7 +232,6 @@ Not run or not finished
 -----------------------
 
 * ``drc`` samples 56 of the 280 windows, which may not cover the new straps.
-* A whole sign-off of the ECO's layout that gives a verdict (SPE9 lacked its record), and the top
-  with the ECO's views.
+* The top's whole sign-off with the ECO's views (record TE1).
 * The script's timing failure branch has not been seen to stop a run. Its routing branch has
   (the 712 ``Rect Only`` markers).
