@@ -93,11 +93,12 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "every register is 16 bits or read-only, so the upper half of the write data names no register (the interface note's register map)"
 
 # The ECO may move only the clock buffers of gated clocks that it spreads in its three hot
-# windows about the centre channel. Sign-off leaves fill out of the placement item.
+# windows about the centre channel, and the cells that its hold repair legalizes. Sign-off
+# leaves fill out of the placement item.
 [frozen]
 start = "build/hsr_top/final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO spreads the clock buffers of gated clocks that share a rail in the power virus's hot spots at the centre channel, and adds no cell"
+reason = "the ECO spreads the clock buffers of gated clocks that share a rail in the power virus's hot spots at the centre channel; its timing repair then adds hold buffers at the hit ingress, and the legalizer moves the few cells beside them"
 except = [
   # north window, spine and channel from y 109 um up
   "clkbuf_0__09938_",
@@ -153,6 +154,13 @@ except = [
   "clkbuf_leaf_2__09971_",
   "clkbuf_leaf_3__09970_",
   "clkbuf_leaf_4__09963_",
+  # hit ingress, north window: resized hold buffers and a gate beside them, legalized around
+  # the ECO's new hold buffers
+  "_30577_",
+  "hold21106",
+  "hold21314",
+  "hold21316",
+  "hold26095",
 ]
 
 # Power and drop with the power virus's activity, as in hsr_top_virus.toml. make signoff

@@ -8,6 +8,7 @@ set_dont_use $dont_use
 flow_tool_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+source [file dirname [info script]]/input_guard.tcl
 
 # BEFORE
 extract_parasitics -ext_model_file $extraction_rules -for_timing

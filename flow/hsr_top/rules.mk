@@ -108,7 +108,7 @@ $(T)/routed.def: $(T)/route.stamp
 
 # TIMING ECO
 $(T)/eco.stamp: FORCE | $(T)/routed.def
-	@$(STAMP) $@ $(T)/routed.def $(top_route_flow) flow/hsr_top/eco.tcl \
+	@$(STAMP) $@ $(T)/routed.def $(top_route_flow) flow/hsr_top/eco.tcl flow/hsr_top/input_guard.tcl \
 	  $(TOP_SDCS) $(top_route_kit) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
@@ -205,7 +205,7 @@ hsr_top-eco-ir: $(TE)/eco.def $(TE)/eco.gds
 
 $(TE)/eco.stamp: FORCE | $(eco_partition_views)
 	@mkdir -p $(TE)/logs
-	@$(STAMP) $@ $(T)/final.odb $(top_route_flow) flow/hsr_top/ir_eco.tcl $(TOP_SDCS) $(TECH_LEF) $(SC_LEFS) \
+	@$(STAMP) $@ $(T)/final.odb $(top_route_flow) flow/hsr_top/ir_eco.tcl flow/hsr_top/input_guard.tcl $(TOP_SDCS) $(TECH_LEF) $(SC_LEFS) \
 	  $(call cell_libs,SS) $(call cell_libs,FF) $(eco_partition_views) \
 	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
