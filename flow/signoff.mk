@@ -26,20 +26,21 @@ own-targets:
 # level's final layout, and otherwise from an extraction of that layout.
 flat_libs = $(foreach corner,$(FLAT_CORNERS),$(foreach lib,$(call cell_libs,$(corner)) $(MACRO_LIBS),--liberty $(corner) $(lib)))
 
-# $(call flat_level,NAME,BUILD,OPTION)
-flat_level = $(if $(shell test $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef -nt $(2)/final.def \
+# $(call flat_level,NAME,LAYOUT,OPTION)
+flat_level = $(if $(shell test $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef -nt $(2) \
   && test -f $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef && test -f $(SIGNOFF_OUT)/$(1)/layout/final.v && echo signoff),\
   --$(3)-netlist $(SIGNOFF_OUT)/$(1)/layout/final.v \
   $(foreach corner,$(FLAT_CORNERS),--$(3)-spef $(corner) $(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef),\
-  --$(3)-layout $(2)/final.def)
+  --$(3)-layout $(2))
 
-# $(call check_flat_timing,LEVELS,SDC_DIR,CONSTRAINTS,WORK,OPTIONS)
+# $(call check_flat_timing,LEVELS,SDC_DIR,CONSTRAINTS,WORK,OPTIONS,PARTITION_LEF)
 check_flat_timing = python3 scripts/check_flat_timing.py $(1) --sdc-dir $(2) --constraints $(3) --work $(4) \
   --corners $(FLAT_CORNERS) $(flat_libs) $(foreach lef,$(OWN_LEFS),--lef $(lef)) \
-  --extraction-rules $(PLATFORM_DIR)/rcx_patterns.rules --partition-lef $(PARTITION_LEF) --jobs $(FLAT_JOBS) $(5)
+  --extraction-rules $(PLATFORM_DIR)/rcx_patterns.rules --partition-lef $(or $(6),$(PARTITION_LEF)) \
+  --jobs $(FLAT_JOBS) $(5)
 
-own_flat_timing = $(call check_flat_timing,$(call flat_level,hsr_partition,$(P),partition) \
-  $(call flat_level,hsr_top,$(T),top),$(TOP_SDC_DIR),constraints,$(O)/flat)
+own_flat_timing = $(call check_flat_timing,$(call flat_level,hsr_partition,$(P)/final.def,partition) \
+  $(call flat_level,hsr_top,$(T)/final.def,top),$(TOP_SDC_DIR),constraints,$(O)/flat)
 
 own-flat-timing:
 	@mkdir -p $(O)
@@ -65,10 +66,28 @@ own-ir:
 PE ?= build/hsr_partition_eco
 TE ?= build/hsr_top_eco
 
-.PHONY: own-ir-eco
+# The virus from each level's ECO sign-off, the sustained and four-partition workloads from
+# their own runs on the same layouts.
+# $(call own_ir_eco,RUN_SUFFIX,WORKLOAD)
+own_ir_eco = $(call check_ir,$(SIGNOFF_OUT)/hsr_partition_eco$(1)/ir,$(SIGNOFF_OUT)/hsr_top_eco$(1)/ir,$(TE)/eco.def,\
+  $(PE)/hsr_partition.lef,--partition-layout $(PE)/eco.def --top-layout $(TE)/eco.def --workload $(2))
+
+.PHONY: own-ir-eco own-flat-timing-eco
 own-ir-eco:
-	@$(call check_ir,$(SIGNOFF_OUT)/hsr_partition_eco/ir,$(SIGNOFF_OUT)/hsr_top_eco/ir,$(TE)/eco.def,$(PE)/hsr_partition.lef,\
-	  --partition-layout $(PE)/eco.def --top-layout $(TE)/eco.def --workload virus-after-eco)
+	@mkdir -p $(O)
+	@status=0; \
+	$(call own_ir_eco,,virus-after-eco) > $(O)/ir_eco_virus.log 2>&1 || status=1; cat $(O)/ir_eco_virus.log; \
+	$(call own_ir_eco,_workload,sustained-after-eco) > $(O)/ir_eco_sustained.log 2>&1 || status=1; \
+	cat $(O)/ir_eco_sustained.log; \
+	$(call own_ir_eco,_four,four-partitions-after-eco) > $(O)/ir_eco_four.log 2>&1 || status=1; cat $(O)/ir_eco_four.log; \
+	exit $$status
+
+# Flat timing on the ECO's layouts, the ones that are handed off
+own-flat-timing-eco:
+	@mkdir -p $(O)
+	@$(call check_flat_timing,$(call flat_level,hsr_partition_eco,$(PE)/eco.def,partition) \
+	  $(call flat_level,hsr_top_eco,$(TE)/eco.def,top),$(TOP_SDC_DIR),constraints,$(O)/flat_eco,,$(PE)/hsr_partition.lef) \
+	  > $(O)/flat_timing_eco.log 2>&1; status=$$?; cat $(O)/flat_timing_eco.log; exit $$status
 
 # ALL OWN CHECKS
 # Every check runs on what exists, and a missing input fails its items.
@@ -136,20 +155,20 @@ own-checks-selftest:
 	echo "own checks self-test: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# Builds both levels to GDS, runs sign-off on the partition and then on the top, one at a
-# time, and then every own check. A step that fails does not stop the ones after it. A
-# sign-off run counts as passed only on SIGNOFF PASS, since OPEN leaves items pending.
+# Builds both levels to GDS, runs sign-off on each level and each ECO, and then every own
+# check. A step that fails does not stop the ones after it. A sign-off run counts as passed
+# only on SIGNOFF PASS, since OPEN leaves items pending. Steps on one line run side by side;
+# a whole sign-off of the top needs most of the machine's memory and runs alone.
 signoff:
-	@mkdir -p $(O)/signoff && rm -f $(O)/signoff/*.log
-	@passed=0; failed=0; failures=""; \
-	step() { \
+	@mkdir -p $(O)/signoff && rm -f $(O)/signoff/*.log $(O)/signoff/*.status
+	@step() { \
 	  name=$$1; shift; log=$(O)/signoff/$$name.log; start=$$(date +%s); \
 	  echo "== $$name: $$*"; \
 	  if "$$@" > $$log 2>&1; then \
-	    passed=$$((passed + 1)); echo "   passed in $$(( $$(date +%s) - start )) s"; \
+	    echo passed > $(O)/signoff/$$name.status; echo "== $$name passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$name"; \
-	    echo "   FAILED in $$(( $$(date +%s) - start )) s, last lines of $$log:"; tail -25 $$log | sed 's/^/   | /'; \
+	    echo failed > $(O)/signoff/$$name.status; \
+	    echo "== $$name FAILED in $$(( $$(date +%s) - start )) s, last lines of $$log:"; tail -25 $$log | sed 's/^/   | /'; \
 	  fi; \
 	}; \
 	verdict() { \
@@ -171,32 +190,45 @@ signoff:
 	    --report $(SIGNOFF_OUT)/hsr_partition_eco/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_eco.toml \
 	  && verdict $(SIGNOFF_CONFIGS)/hsr_top_eco.toml top-eco-signoff; \
 	}; \
+	partition_eco_four() { \
+	  python3 scripts/macro_power_config.py --config signoff/hsr_partition_eco_workload.toml \
+	    --workload four_partitions --out $(SIGNOFF_CONFIGS)/hsr_partition_eco_four.toml \
+	  && signoff run $(SIGNOFF_CONFIGS)/hsr_partition_eco_four.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_partition_eco_four; \
+	}; \
+	top_eco_workload() { \
+	  python3 scripts/macro_power_config.py --config signoff/hsr_top_eco.toml --workload $$1 \
+	    --report $(SIGNOFF_OUT)/hsr_partition_eco_$$2/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_eco_$$2.toml \
+	  && signoff run $(SIGNOFF_CONFIGS)/hsr_top_eco_$$2.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_top_eco_$$2; \
+	}; \
 	step partition-build $(MAKE) --no-print-directory hsr_partition-final hsr_partition-views; \
-	step top-build $(MAKE) --no-print-directory hsr_top-final; \
-	step partition-signoff verdict signoff/hsr_partition.toml partition-signoff; \
+	step top-build $(MAKE) --no-print-directory hsr_top-final & \
+	step partition-signoff verdict signoff/hsr_partition.toml partition-signoff & wait; \
 	step top-signoff verdict signoff/hsr_top.toml top-signoff; \
-	step partition-virus measured signoff/hsr_partition_virus.toml partition-virus \
-	  --out $(SIGNOFF_OUT)/hsr_partition_virus; \
-	step top-virus top_workload virus; \
-	step partition-four signoff run signoff/hsr_partition_four.toml --only power,ir \
-	  --out $(SIGNOFF_OUT)/hsr_partition_four; \
-	step top-four top_workload four; \
-	step partition-eco $(MAKE) --no-print-directory hsr_partition-eco; \
-	step partition-eco-signoff verdict signoff/hsr_partition_eco.toml partition-eco-signoff; \
+	step partition-virus measured signoff/hsr_partition_virus.toml partition-virus --out $(SIGNOFF_OUT)/hsr_partition_virus & \
+	step partition-four signoff run signoff/hsr_partition_four.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_partition_four & \
+	step partition-eco $(MAKE) --no-print-directory hsr_partition-eco & wait; \
+	step top-virus top_workload virus & step top-four top_workload four & wait; \
+	step partition-eco-signoff verdict signoff/hsr_partition_eco.toml partition-eco-signoff & \
 	step partition-eco-sustained signoff run signoff/hsr_partition_eco_workload.toml --only power,ir \
-	  --out $(SIGNOFF_OUT)/hsr_partition_eco_workload; \
-	step top-eco $(MAKE) --no-print-directory hsr_top-eco-ir; \
+	  --out $(SIGNOFF_OUT)/hsr_partition_eco_workload & \
+	step partition-eco-four partition_eco_four & \
+	step top-eco $(MAKE) --no-print-directory hsr_top-eco-ir & wait; \
 	step top-eco-signoff top_eco_verdict; \
-	step own-ir-eco $(MAKE) --no-print-directory own-ir-eco; \
-	step ir-maps $(MAKE) --no-print-directory ir-maps; \
-	step own-checks $(MAKE) --no-print-directory own-checks; \
+	step top-eco-sustained top_eco_workload workload workload & step top-eco-four top_eco_workload four_partitions four & wait; \
+	step own-ir-eco $(MAKE) --no-print-directory own-ir-eco & \
+	step own-flat-timing-eco $(MAKE) --no-print-directory own-flat-timing-eco & \
+	step own-checks $(MAKE) --no-print-directory own-checks & \
+	step ir-maps $(MAKE) --no-print-directory ir-maps & wait; \
 	step own-checks-selftest $(MAKE) --no-print-directory own-checks-selftest; \
 	step floorplan-check $(MAKE) --no-print-directory hsr_top-check; \
 	step scan-partition $(MAKE) --no-print-directory scan-check-partition; \
 	step scan-top $(MAKE) --no-print-directory scan-check-top; \
 	step reset-xcheck $(MAKE) --no-print-directory xcheck; \
+	passed=$$(grep -l '^passed' $(O)/signoff/*.status | wc -l); \
+	failures=$$(grep -l '^failed' $(O)/signoff/*.status | xargs -r -n1 basename | sed 's/\.status$$//' | tr '\n' ' '); \
+	failed=$$(grep -l '^failed' $(O)/signoff/*.status | wc -l); \
 	echo; \
-	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; fi; \
+	if [ $$failed -ne 0 ]; then echo "failed: $$failures"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
