@@ -11,10 +11,12 @@ ifeq ($(HANDOFF_SOURCE),eco)
 HANDOFF_PARTITION ?= build/hsr_partition_eco
 HANDOFF_TOP ?= build/hsr_top_eco
 HANDOFF_STEM ?= eco
+handoff_ir_runs := hsr_top_eco_workload hsr_top_eco hsr_partition_eco_workload hsr_partition_eco
 else ifeq ($(HANDOFF_SOURCE),base)
 HANDOFF_PARTITION ?= $(P)
 HANDOFF_TOP ?= $(T)
 HANDOFF_STEM ?= final
+handoff_ir_runs := hsr_top hsr_top_virus hsr_partition hsr_partition_virus
 else
 $(error HANDOFF_SOURCE must be eco or base)
 endif
@@ -23,7 +25,6 @@ endif
 # and never rebuilds a level from here.
 handoff_partition := $(abspath $(HANDOFF_PARTITION))
 handoff_top := $(abspath $(HANDOFF_TOP))
-handoff_ir_runs := hsr_top hsr_top_virus hsr_partition hsr_partition_virus
 handoff_modes := func scan_shift mbist
 handoff_levels := hsr_partition hsr_top
 
@@ -208,7 +209,7 @@ handoff_ir_csvs := $(wildcard $(foreach run,$(handoff_ir_runs),$(SIGNOFF_OUT)/$(
 
 $(HANDOFF_WORK)/ir_maps.done: $(handoff_ir_csvs) $(handoff_partition)/$(HANDOFF_STEM).def $(handoff_top)/$(HANDOFF_STEM).def scripts/ir_map.py
 	@mkdir -p $(HANDOFF_OUT)/ir_maps
-	@$(MAKE) --no-print-directory ir-maps IR_MAPS=$(HANDOFF_OUT)/ir_maps
+	@$(MAKE) --no-print-directory ir-maps IR_MAPS=$(HANDOFF_OUT)/ir_maps IR_MAP_RUNS="$(handoff_ir_runs)"
 	@for run in $(handoff_ir_runs); do \
 	  case $$run in hsr_top*) source=$(handoff_top); name=$(HANDOFF_TOP) ;; *) source=$(handoff_partition); name=$(HANDOFF_PARTITION) ;; esac; \
 	  if cmp -s $(SIGNOFF_OUT)/$$run/layout/final.def $$source/$(HANDOFF_STEM).def; then \

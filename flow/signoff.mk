@@ -155,8 +155,8 @@ own-checks-selftest:
 	echo "own checks self-test: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# Builds both levels to GDS, runs sign-off on each level and each ECO, and then every own
-# check. A step that fails does not stop the ones after it. A sign-off run counts as passed
+# Builds both levels to GDS, runs sign-off on each level and each ECO, then every own check,
+# and writes the hand-off views of the ECO databases. A step that fails does not stop the ones after it. A sign-off run counts as passed
 # only on SIGNOFF PASS, since OPEN leaves items pending. Steps on one line run side by side;
 # a whole sign-off of the top needs most of the machine's memory and runs alone.
 signoff:
@@ -224,6 +224,7 @@ signoff:
 	step scan-partition $(MAKE) --no-print-directory scan-check-partition; \
 	step scan-top $(MAKE) --no-print-directory scan-check-top; \
 	step reset-xcheck $(MAKE) --no-print-directory xcheck; \
+	step handoff $(MAKE) --no-print-directory handoff; \
 	passed=$$(grep -l '^passed' $(O)/signoff/*.status | wc -l); \
 	failures=$$(grep -l '^failed' $(O)/signoff/*.status | xargs -r -n1 basename | sed 's/\.status$$//' | tr '\n' ' '); \
 	failed=$$(grep -l '^failed' $(O)/signoff/*.status | wc -l); \
@@ -234,15 +235,18 @@ signoff:
 
 # IR MAPS
 # Drop maps of both rails of each level, from sign-off's IR output of the sustained workload
-# (hsr_top, hsr_partition) and of the virus (hsr_top_virus, hsr_partition_virus). Red marks the
-# level's share at the workload's power.
-IR_MAPS := build/ir_maps
+# and of the virus, before the ECO (hsr_top, hsr_top_virus and the partition's) and after it
+# (hsr_top_eco_workload, hsr_top_eco and the partition's). Red marks the level's share at the
+# workload's power.
+IR_MAPS ?= build/ir_maps
+IR_MAP_RUNS ?= hsr_top hsr_top_virus hsr_partition hsr_partition_virus \
+  hsr_top_eco_workload hsr_top_eco hsr_partition_eco_workload hsr_partition_eco
 
 .PHONY: ir-maps
 ir-maps:
 	@mkdir -p $(IR_MAPS)
 	@status=0; \
-	for run in hsr_top hsr_top_virus hsr_partition hsr_partition_virus; do \
+	for run in $(IR_MAP_RUNS); do \
 	  case $$run in hsr_top*) share=1.8 ;; *) share=0.6 ;; esac; \
 	  python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/$$run/ir --rail VDD --scale-pct $$share \
 	    --out $(IR_MAPS)/$${run}_VDD.png || status=1; \
