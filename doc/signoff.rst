@@ -11,30 +11,43 @@ input that is missing or cannot be read fails the items that need it.
 Running
 -------
 
-``make signoff`` takes a clean checkout to a signed-off design, one step after another:
+``make signoff`` takes a clean checkout to a signed-off design:
 
 #. the partition to its final layout and views (``hsr_partition-final``, ``hsr_partition-views``),
-#. the top to its final layout and GDS (``hsr_top-final``),
-#. sign-off of the partition, then of the top (``signoff/hsr_partition.toml``, ``signoff/hsr_top.toml``),
+#. the top to its final layout and GDS (``hsr_top-final``), beside the partition's sign-off
+   (``signoff/hsr_partition.toml``),
+#. the top's sign-off (``signoff/hsr_top.toml``), alone,
 #. power and drop of both levels with the power virus's activity (``signoff/hsr_partition_virus.toml``,
    ``signoff/hsr_top_virus.toml``, ``--only power,ir``) and with the sustained workload on four
-   partitions (``signoff/hsr_partition_four.toml``, ``signoff/hsr_top_four.toml``), and drop maps of
-   the sustained workload and the virus (``ir-maps``, in ``build/ir_maps/``),
-#. the partition's power-virus ECO (``hsr_partition-eco``) and its whole sign-off with the virus's
-   activity (``signoff/hsr_partition_eco.toml``), and power and drop of the ECO'd partition on the
-   sustained workload (``signoff/hsr_partition_eco_workload.toml``),
-#. the own checks and their self-test (``own-checks``, ``own-checks-selftest``),
-#. the floorplan check (``hsr_top-check``), the scan shift checks (``scan-check-partition``,
-   ``scan-check-top``) and the reset X check (``xcheck``).
+   partitions (``signoff/hsr_partition_four.toml``, ``signoff/hsr_top_four.toml``), beside the
+   partition's power-virus ECO (``hsr_partition-eco``),
+#. the partition ECO's whole sign-off with the virus's activity (``signoff/hsr_partition_eco.toml``),
+   power and drop of the ECO'd partition on the sustained workload
+   (``signoff/hsr_partition_eco_workload.toml``) and on four partitions, beside the top's
+   power-virus ECO (``hsr_top-eco-ir``),
+#. the top ECO's whole sign-off (``signoff/hsr_top_eco.toml``), alone, then its power and drop on
+   the sustained workload and on four partitions,
+#. the own checks on the base layouts (``own-checks``), the drop of all three workloads and flat
+   timing on the ECO layouts (``own-ir-eco``, ``own-flat-timing-eco``), and the drop maps
+   (``ir-maps``, in ``build/ir_maps/``),
+#. the own checks' self-test (``own-checks-selftest``), the floorplan check (``hsr_top-check``),
+   the scan shift checks (``scan-check-partition``, ``scan-check-top``) and the reset X check
+   (``xcheck``),
+#. the hand-off views of the ECO databases (``handoff``, in ``build/handoff/``).
+
+Steps within one item run side by side. A whole sign-off of the top takes most of the machine's
+47 GB, so it runs alone.
 
 The virus runs on the base levels measure the ECO's start, so their steps pass once power and
 drop have been computed, whatever the drop. The ECO's own sign-off judges the drop.
 
-A copy of a partition draws one power for the master at the top. For the virus and the four-partition
-runs, ``scripts/macro_power_config.py`` writes the top's configuration into ``build/signoff_configs/``
-with the power of the partition's own run on the same workload, so the figure always belongs to the
-layout being judged. In the four-partition run every copy then draws a busy partition's power,
-which overstates the four idle ones.
+A copy of a partition draws one power for the master at the top. For the virus, the four-partition
+and the ECO's runs, ``scripts/macro_power_config.py`` writes the top's configuration into
+``build/signoff_configs/`` with the power of the partition's own run on the same workload and
+layout, so the figure always belongs to the layout being judged. It also writes the ECO's
+four-partition configurations, and the top ECO's sustained one, from the committed ECO
+configurations with only the workload changed. In the four-partition runs every copy draws a busy partition's power, which
+overstates the four idle ones.
 
 Every step runs even when one before it has failed, and the target ends with a count of passed and
 failed steps. A sign-off run counts as passed only on ``SIGNOFF PASS``. ``SIGNOFF OPEN`` exits 0,
@@ -139,7 +152,8 @@ extraction does not, so a result on our own extraction is a preview. The script 
 each level used.
 
 A session holds about 8 GB and takes about 10 minutes. ``FLAT_JOBS`` (2 by default) sets how many
-run at once.
+run at once. ``make own-checks`` times the base layouts and ``make own-flat-timing-eco`` the ECO
+layouts, which are the ones handed off.
 
 IR drop
 -------
@@ -168,13 +182,16 @@ These are the shares at the workload's power from the specification, section Lay
 They add to 2.4%, which is the requirements' 3% at 1.25 times the power, and each line also prints
 its figure at 1.25 times. ``make own-checks`` runs the check on the sustained workload over all
 eight partitions (runs ``hsr_partition`` and ``hsr_top``) and over four (runs
-``hsr_partition_four`` and ``hsr_top_four``). The virus's drop is the IR ECO's target.
+``hsr_partition_four`` and ``hsr_top_four``). ``make own-ir-eco`` runs it on the ECO layouts for
+the virus (``hsr_partition_eco``, ``hsr_top_eco``), the sustained workload
+(``hsr_partition_eco_workload``, ``hsr_top_eco_workload``) and four partitions
+(``hsr_partition_eco_four``, ``hsr_top_eco_four``).
 
 Drop maps
 ---------
 
 ``make ir-maps`` draws each rail of each level, from sign-off's IR output of the sustained
-workload and of the virus, with ``scripts/ir_map.py``. Each pixel shows the worst terminal inside
+workload and of the virus, before and after the ECO, with ``scripts/ir_map.py``. Each pixel shows the worst terminal inside
 it, dark where there is none, and the colour runs from blue at no drop to red at the level's share
 (1.8% at the top, 0.6% in the partition). A partition copy is one terminal in the top's map. The
 maps are part of the hand-off and are not judged.
