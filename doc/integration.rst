@@ -219,6 +219,11 @@ constraints in ``sdc/`` hold these settings with the case analysis of each mode,
 else. The budgets are derived in the Waverly-HSR timing constraints note, section Top port
 budgets.
 
+The mean arrival in these constraints is that of the top's own registers, as the top is timed
+alone. Timed flat, the mean over all the unit's registers lies earlier at FF, because the
+partitions' registers are most of them. The clk inputs meet hold in both readings, since the top's
+hold repair counts their budget 30 ps tighter (record T11).
+
 Power and bumps
 ---------------
 

@@ -337,8 +337,9 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
   sign-off's own draw (run SP9) and with seeds 1 to 4 (run SD9), all without a marker. The draws
   overlap, so together they cover 137 of the 280 windows (48.9%), counted with
   ``scripts/drc_windows.py``; each seed after the first added fewer new windows (32, 21, 16, 12).
-  The top's DRC ran with its own draw only (run ST10, 529 of 2,645 windows, 20%); its run with a
-  further seed was cut short when the disk filled and has not been repeated. The partition's
+  The top's DRC on T11 ran with sign-off's own draw (run ST11) and with seed 1 (run SDT11), both
+  without a marker beyond the classes that stock blocks break. Together they cover 815 of the
+  2,645 windows (30.8%); the second draw added 290 new ones. The partition's
   windows repeat eight times inside the top, so the top's draw adds partition windows that the
   partition's runs may not have drawn.
 * The four clock leaf nets that drive the partitions' clk pins take the default routing rule

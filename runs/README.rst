@@ -408,3 +408,36 @@ one, gives the paths, the cause and what followed.
      - 33,846 synthesized
      - 51.2 mW; drop 0.44% (VDD), 0.47% (VSS)
      - `PE1 <pe1_partition_virus_eco.rst>`_
+   * - T11
+     - top
+     - final on P9, T10 with the clk inputs' hold repaired 30 ps tighter in the timing ECO
+     - +14.2
+     - 0
+     - +1.2 (FF, with the guard band)
+     - 0
+     - 0
+     - 41,547; 112 hold buffers added
+     - 83.0% utilization
+     - `T11 <t11_top_input_guard.rst>`_
+   * - ST11
+     - top
+     - whole sign-off of T11 from a clean clone (commit ``490dffa``), SIGNOFF PASS, 28 checks
+     - +16.0
+     - 0
+     - +2.9
+     - 0
+     - 0 (529 of 2,645 windows)
+     - 23,575 synthesized
+     - 265.7 mW; drop 1.05%
+     - `MS3 <ms3_clean_clone_signoff_eco.rst>`_
+   * - SDT11
+     - top
+     - sign-off's drc alone on T11 with seed 1 (``--only drc --seed 1``), passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0; 815 of 2,645 windows drawn at least once with ST11's draw
+     - not run
+     - not run
+     - this table
