@@ -47,7 +47,7 @@ hsr_top,bench_virus_end_ns,2657
 hsr_top,bench_virus_start_ns,87
 hsr_top,bench_workload_end_ns,12352
 hsr_top,bench_workload_start_ns,4160
-hsr_top,cell_area_um2,6258.48
+hsr_top,cell_area_um2,6267.81
 hsr_top,core_area_um2,256918
 hsr_top,die_area_um2,256918
 hsr_top,excepted_endpoints,10006
@@ -55,8 +55,29 @@ hsr_top,exceptions,15
 hsr_top,hold_slack_ns,0.002873
 hsr_top,max_delays_ns,1
 hsr_top,period_ns,1
-hsr_top,power_mw,265.612
-hsr_top,setup_slack_ns,0.015728
+hsr_top,power_mw,265.663
+hsr_top,setup_slack_ns,0.016014
 hsr_top,synth_cells,23575
 hsr_top,timed_endpoints,58464
-hsr_top,wire_length_um,757472
+hsr_top,wire_length_um,757799
+hsr_top_eco,bench_four_partitions_end_ns,12441
+hsr_top_eco,bench_four_partitions_start_ns,4249
+hsr_top_eco,bench_hits_per_cycle,4
+hsr_top_eco,bench_page_latency_cycles,28
+hsr_top_eco,bench_virus_end_ns,2657
+hsr_top_eco,bench_virus_start_ns,87
+hsr_top_eco,bench_workload_end_ns,12352
+hsr_top_eco,bench_workload_start_ns,4160
+hsr_top_eco,cell_area_um2,6269.57
+hsr_top_eco,core_area_um2,256918
+hsr_top_eco,die_area_um2,256918
+hsr_top_eco,excepted_endpoints,10006
+hsr_top_eco,exceptions,15
+hsr_top_eco,hold_slack_ns,0.001907
+hsr_top_eco,max_delays_ns,1
+hsr_top_eco,period_ns,1
+hsr_top_eco,power_mw,428.428
+hsr_top_eco,setup_slack_ns,0.011845
+hsr_top_eco,synth_cells,23575
+hsr_top_eco,timed_endpoints,58464
+hsr_top_eco,wire_length_um,758999
