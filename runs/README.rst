@@ -441,3 +441,73 @@ one, gives the paths, the cause and what followed.
      - not run
      - not run
      - this table
+   * - SPV9, SPF9, STV11, STF11
+     - both
+     - power and drop of P9 and T11 with the virus's and the four-partition activity
+       (``--only power,ir``), from the clean clone
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - virus 51.1 mW, 0.56% and 0.62%; top 428.1 mW, own cells 1.23% and 1.25%. Four: 33.7 mW,
+       0.34% and 0.32%; top 289.1 mW, own cells 1.07% and 1.07%
+     - `MS3 <ms3_clean_clone_signoff_eco.rst>`_
+   * - TE11
+     - top
+     - power-virus IR ECO on T11 with PE9 (``make hsr_top-eco-ir``), with the input guard band
+     - +10.8
+     - 0
+     - +2.2 (FF, with the guard band)
+     - 0
+     - 0
+     - 41,568; 51 clock buffers moved, 21 hold buffers
+     - 83.0% utilization
+     - `T11 <t11_top_input_guard.rst>`_
+   * - SPE9
+     - partition
+     - whole sign-off of PE9 with the virus's activity, from the clean clone, SIGNOFF PASS
+     - +47.1
+     - 0
+     - +2.7
+     - 0
+     - 0 (56 of 280 windows)
+     - 33,846 synthesized
+     - 51.2 mW; drop 0.44% and 0.47%
+     - `MS3 <ms3_clean_clone_signoff_eco.rst>`_
+   * - STE11
+     - top
+     - whole sign-off of TE11 with the virus's activity, from the clean clone, SIGNOFF PASS,
+       29 checks
+     - +11.8
+     - 0
+     - +1.9
+     - 0
+     - 0 (529 of 2,645 windows)
+     - 23,575 synthesized; 21 added, 8 resized, 56 moved
+     - 428.4 mW; own cells 0.96% and 0.89%
+     - `MS3 <ms3_clean_clone_signoff_eco.rst>`_
+   * - SPE9W, SPE9F, STE11W, STE11F
+     - both
+     - power and drop of PE9 and TE11 on the sustained and four-partition workloads
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - sustained 30.7 mW, 0.32% and 0.31%; top 265.7 mW, own cells 0.89% and 0.83%. Four:
+       33.7 mW, 0.34% and 0.32%; top 289.2 mW, own cells 0.91% and 0.85%
+     - `MS3 <ms3_clean_clone_signoff_eco.rst>`_
+   * - MS3
+     - both
+     - ``make signoff`` from a clean clone of ``490dffa``, with both IR ECOs: 26 of 26 steps pass
+     - see SP9, ST11
+     - 0
+     - see SPE9, STE11
+     - 0
+     - 0
+     - see above
+     - 2 h 53 min
+     - `MS3 <ms3_clean_clone_signoff_eco.rst>`_

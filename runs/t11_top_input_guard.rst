@@ -59,8 +59,10 @@ cells without taps and fill                41,435                 41,547
 =========================================  =====================  =====================
 
 The T11 column above comes from the flat check on our own extraction of the layout in the
-working build, which is a preview (section Flat timing of the sign-off checks note). The clean
-clone's figures on sign-off's parasitics are in record MS3.
+working build, which is a preview (section Flat timing of the sign-off checks note). On sign-off's
+parasitics in the clean clone (record MS3) flat hold at FF reads +2.9 ps, now between the egress
+skid buffer's entries as in the top's own sign-off, and setup at SS +38.2 ps. The top's sign-off
+of T11 (run ST11) passes with setup +16.0 ps and hold +2.9 ps.
 
 The IR ECO on T11 (TE11) spread the same 51 clock buffers and added the same straps and vias as on
 T10. After its reroute, hold at FF with the guard band read -3.3 ps, and its repair added 21 hold
