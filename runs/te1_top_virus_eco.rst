@@ -220,3 +220,12 @@ Not run or not finished
 * The drop maps in ``doc/images`` still show STV3.
 * The script's stop on negative slack was not seen to trigger; only its stop on router
   violations was, with the planted short above.
+
+Later
+-----
+
+The items above were run on TE11, the same ECO on the top rebuilt with its input guard band
+(record T11), in the clean clone of record MS3: the whole sign-off (run STE11, SIGNOFF PASS with 29
+checks), the drop on the sustained and four-partition workloads, flat timing on the ECO's layouts,
+the copies' power from the partition ECO's own virus run, and the drop maps of the ECO's runs. The
+per-instance tables before and after the ECO for all three workloads are in that record.
