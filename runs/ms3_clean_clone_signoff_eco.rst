@@ -47,7 +47,10 @@ hand-off                        views of the ECO databases, ``build/handoff``   
 The steps took 2 h 53 min in all, against about four and a half hours one after another. The top's
 whole sign-offs ran alone; every other step shared the machine with at most three others.
 
-Nothing in this run was repeated or run by hand.
+Nothing in this run was repeated or run by hand. The clone stands outside the working copy's folder, where the
+locked limits are not at hand, so sign-off's lock check had nothing to compare and counted as not
+applicable in every run; ``signoff lock`` passes in the working copy. The status lines of the four
+whole runs are in ``runs/signoff/``.
 
 Worst paths
 -----------
