@@ -125,40 +125,40 @@ models sees it directly.
      - FF
      - from
    * - ``clk``, mean arrival at the unit's registers
-     - 480.2
-     - 377.6
-     - 319.5
-     - sign-off ``clocks``, run ST10
+     - 478.9
+     - 376.3
+     - 318.3
+     - sign-off ``clocks``, run STE11
    * - ``reg_clk``, mean arrival at its registers
      - 484.9
      - 342.3
      - 261.9
-     - sign-off ``clocks``, run ST10
+     - sign-off ``clocks``, run STE11
    * - ``clk``, mean arrival inside a partition from its pin
-     - 195.8
-     - 148.1
-     - 122.0
-     - sign-off ``clocks``, run SP9
+     - 196.5
+     - 148.7
+     - 122.5
+     - sign-off ``clocks``, run SPE9
    * - ``clk`` tree path of the unit's model, shortest to longest
-     - 379.0 to 453.8
-     - 300.5 to 364.5
-     - 254.6 to 313.6
-     - hand-off models, base layouts
+     - 378.2 to 454.9
+     - 299.3 to 366.0
+     - 253.4 to 315.4
+     - hand-off models, ECO layouts
    * - ``reg_clk`` tree path of the unit's model
      - 477.9 to 489.3
      - 338.4 to 346.9
      - 258.7 to 265.9
-     - hand-off models, base layouts
+     - hand-off models, ECO layouts
    * - ``clk`` tree path of the partition's model
-     - 158.8 to 209.9
-     - 121.3 to 162.6
-     - 99.4 to 137.7
-     - hand-off models, base layouts
+     - 159.3 to 220.8
+     - 121.3 to 166.1
+     - 99.4 to 138.9
+     - hand-off models, ECO layouts
 
-Tree paths are read at a 20 ps transition on the clock pin. The sign-off figures are those of the
-base layouts P9 and T10; the ECO moves gated-clock buffers and changes them by about 1 ps (run
-SPE9: 196.5 ps at SS in the partition). The model figures come from the rebuilt layouts, which carry the
-mend.
+Tree paths are read at a 20 ps transition on the clock pin. Every figure is that of the ECO
+layouts PE9 and TE11, which are the ones handed off (record MS3). Before the ECO the top's mean
+arrival was 480.2 ps at SS (run ST11) and the partition's 195.8 ps (run SP9); the ECO moved
+gated-clock buffers and changed them by about 1 ps.
 
 The insertion is above the specification's cap of 300 ps at SS, of which 180 ps inside a partition.
 The port budgets do not depend on it, since they count from the mean arrival, but the chip's tree
@@ -240,40 +240,37 @@ Power was computed at TT (0.70 V) from the testbench's activity.
      - from
    * - sustained (``workload``)
      - 30.7
-     - 265.6
+     - 265.7
      - 0.32%, 0.31%
-     - 1.04%, 1.04%
-     - runs SP9, ST10
+     - 0.89%, 0.83%
+     - runs SPE9W, STE11W
    * - sustained, four partitions (``four_partitions``)
      - 33.7
-     - 289.1
+     - 289.2
      - 0.34%, 0.32%
-     - 1.06%, 1.07%
-     - runs SPF9, STF10
-   * - power virus (``virus``), before the ECO
-     - 51.1
-     - 428.1
-     - 0.56%, 0.62%
-     - 1.23%, 1.25%
-     - runs SPV9, STV10
-   * - power virus (``virus``), after the ECO
+     - 0.91%, 0.85%
+     - runs SPE9F, STE11F
+   * - power virus (``virus``)
      - 51.2
-     - 428.0
+     - 428.4
      - 0.44%, 0.47%
      - 0.96%, 0.89%
-     - run SPE9 and the top ECO's partial run
+     - runs SPE9, STE11
+
+Every figure is that of the ECO layouts, which are handed off (record MS3, which also gives the
+drop at each partition copy and the figures before the ECO).
 
 SRAM power is the specification's fixed figure per macro (3.0 mW for ``fakeram_256x128`` and 2.5 mW
 for ``fakeram7_64x256``, 11 mW a partition), so every power and drop figure is an estimate. The drop
 limit is 3% per rail at 1.25 times the sustained power, which is 2.4% at the sustained power, shared
 as 0.6% inside a partition and 1.8% from the bumps to the unit's cells. The virus exceeds the
-partition's share on VSS before the IR ECO and is within it after.
+partition's share on VSS before the IR ECO (0.62%, run SPV9) and is within it after.
 
 The bumps are 16 um pads on a 50 um grid over the whole outline, 22 columns by 4 rows, with the
 first pad centred at (46.158, 37.455) um. VDD and VSS alternate along both axes, VDD where the sum
 of column and row is even, so each rail has 44 bumps. Each pad lands on the unit's M9 straps, and
 sign-off takes five source points on the straps under each pad (``signoff/hsr_top_bumps.toml``).
-At the sustained power a VDD bump carries about 265.2 mW / 0.70 V / 44 = 8.6 mA, and 13.9 mA under
+At the sustained power a VDD bump carries about 265.7 mW / 0.70 V / 44 = 8.6 mA, and 13.9 mA under
 the virus.
 
 The abstract's supply pins are only the ends of the unit's rails and straps at the die edge (M1, M2
@@ -356,10 +353,11 @@ inverse of the shifted value, as listed below. Chains 1 and 2 each hold one lock
      - 28, 29
 
 Each chain holds 3,096 or 3,097 partition flip-flops and 269 or 270 top flip-flops, so a full load
-takes 3,367 shift cycles. These lengths come from the scan shift check's last report, which ran on
-the placed netlists before the latest rebuild of both levels. The handed-off netlists hold the same
-totals (12,385 scan cells in a partition, 8,627 in the top and two lock-up latches), but stitching
-follows placement, so the lengths must be refreshed from ``make scan-check-top``.
+takes 3,367 shift cycles. These lengths come from the scan shift check of record MS3, which
+simulates the placed netlists of the layouts handed off. The chains are stitched at placement and no
+later stage stitches again, so the handed-off netlists hold the same chains (12,385 scan cells in a
+partition, 8,627 in the top and two lock-up latches). The check did not simulate the final netlists
+themselves.
 
 Scan capture is not a timed mode. The constraints time only shift, at 10 ns, and the functional
 modes with ``test_mode`` at 0. At-speed capture would need a mode of its own.
@@ -403,12 +401,6 @@ What the views assume
 Open points
 -----------
 
-* The views come from the base layouts. They must be built again from the post-ECO databases, and
-  both levels need a whole sign-off on the layouts that are handed off.
-* The drop maps come from sign-off runs on the earlier layouts, so the hand-off target fails on
-  them until both levels' sign-off and virus runs are repeated.
-* Clock insertion exceeds the specification's cap at both levels.
-* The virus exceeds the partition's VSS drop share.
-* Scan chain lengths and inversions must be refreshed on the handed-off netlists.
-* Parasitics are the router's extraction until each level's sign-off runs on the handed-off
-  layout.
+* Clock insertion exceeds the specification's cap at both levels (478.9 ps at the unit's registers
+  and 196.5 ps inside a partition at SS, against 300 and 180 ps).
+* The scan shift check simulates the placed netlists, not the handed-off ones.
