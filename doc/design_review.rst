@@ -128,8 +128,8 @@ during the RTL.
      - Port budgets count from the mean clock arrival at the registers, so insertion is not spent
        from them; the insertion delay is still capped at 300 ps at the slow corner, 180 ps of it in
        a partition. Not met: the partition's tree is 195.8 ps mean (run SP9) and the top's
-       registers see 480.2 ps (run ST10), both listed as open; a designed trunk at the top (T9)
-       did no better.
+       registers see 480.2 ps (runs ST10, ST11; 478.9 ps after the ECO, STE11), both listed as
+       open; a designed trunk at the top (T9) did no better.
      - clock tree reports at both levels; port timing in sign-off
    * - S6
      - Ten accepted hits wait in an ingress FIFO when the flush command arrives on its own path;
