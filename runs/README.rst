@@ -511,3 +511,15 @@ one, gives the paths, the cause and what followed.
      - see above
      - 2 h 53 min
      - `MS3 <ms3_clean_clone_signoff_eco.rst>`_
+   * - RSPE9, RSTE11
+     - both
+     - ``signoff run --release`` on the ECO configurations, same build as MS3, commit ``e3d1e14``:
+       SIGNOFF PASS, 29 and 30 checks
+     - +47.1, +11.8
+     - 0
+     - +2.7, +1.9
+     - 0
+     - 0
+     - as SPE9, STE11
+     - 51.2 mW, 428.4 mW
+     - `excerpts <signoff/hsr_top_eco_release.txt>`_

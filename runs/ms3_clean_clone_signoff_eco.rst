@@ -180,7 +180,11 @@ hold path at FF is now between the egress skid buffer's entries, as in the top's
 Not run
 -------
 
-* The release runs (``signoff run --release``) came after this run, on the same build; their
-  outcome is in the run table.
+* The release runs came after this run, on the same build with the clone brought to commit
+  ``e3d1e14`` (documents and the hand-off's choice of parasitics only): ``signoff run --release``
+  gave SIGNOFF PASS on ``signoff/hsr_partition_eco.toml`` (run RSPE9, 29 checks, 17 min) and on
+  ``signoff/hsr_top_eco.toml`` (run RSTE11, 30 checks, 33 min). The hand-off was built again at
+  that commit and now copies sign-off's parasitics of the ECO runs; in this run it had extracted
+  them itself.
 * The virus drop before the ECO is not a step of ``make signoff``.
 
