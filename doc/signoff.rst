@@ -328,7 +328,8 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
 * The BIST engine compares the SRAMs' read data without first registering it at full width. Its
   paths meet timing in sign-off, with the SRAMs' typical-only views.
 * The scan shift simulation is timing-free. Lock-up latch hold and the ``scan_en`` tree are judged
-  only by static timing in ``scan_shift``.
+  only by static timing in ``scan_shift``. It simulates the placed netlists, where the chains are
+  stitched, and not the final ones, which later stages change only by buffers and sizes.
 * SRAM power and the SRAMs' timing come from typical-only views and the specification's fixed
   figures, so power, IR drop and every path through an SRAM are estimates.
 * Sign-off's DRC runs on a sample of about a fifth of each die's windows. A rule broken only over
