@@ -106,7 +106,7 @@ $(P)/placed.def: $(P)/place.stamp
 # Each stage reads the database of the one before and hashes its DEF, which is written
 # with it.
 $(P)/cts.stamp: FORCE | $(P)/placed.def
-	@$(STAMP) $@ $(P)/placed.def $(partition_flow) flow/hsr_partition/clock.tcl \
+	@$(STAMP) $@ $(P)/placed.def $(partition_flow) flow/hsr_partition/clock.tcl flow/lib/clock_gates.tcl \
 	  $(PARTITION_SDCS) $(partition_route_kit) --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
 $(P)/cts.def: export BUILD_DIR := $(P)
@@ -176,6 +176,30 @@ $(P)/final.gds: $(P)/final.def $(KLAYOUT_TECH) $(CELL_GDS)
 	  || { tail -20 $(P)/logs/gds.log; exit 1; }
 	@! grep -q "ERROR\|WARNING.*\(not found\|Could not\)" $(P)/logs/gds.log || { grep "ERROR\|WARNING" $(P)/logs/gds.log | head; exit 1; }
 	@mv $(P)/final.tmp.gds $@
+
+# CLOCK TREE READING
+# $(P)/reports/clock_STAGE_CORNER.txt: the tree of a stage's database at one corner, a row
+# for each clock gate, with the clock power beside it. clock-reading reads any database.
+$(P)/reports/clock_cts_%.txt: $(P)/cts.def
+	@$(MAKE) -s clock-reading BUILD_DIR=$(P) READING_DB=$(P)/cts.odb READING_CORNER=$* READING_ROUTED=0 \
+	  READING_OUT=$(P)/reports/clock_cts_$* READING_SETUP=flow/hsr_partition/setup.tcl
+
+$(P)/reports/clock_final_%.txt: $(P)/final.def
+	@$(MAKE) -s clock-reading BUILD_DIR=$(P) READING_DB=$(P)/final.odb READING_CORNER=$* READING_ROUTED=1 \
+	  READING_OUT=$(P)/reports/clock_final_$* READING_SETUP=flow/hsr_partition/setup.tcl
+
+.PHONY: clock-reading
+clock-reading: export BUILD_DIR := $(BUILD_DIR)
+clock-reading: export FLOW_SETUP := $(READING_SETUP)
+clock-reading: export FLOW_CORNER := $(READING_CORNER)
+clock-reading: export READING_DB := $(READING_DB)
+clock-reading: export READING_OUT := $(READING_OUT)
+clock-reading: export READING_ROUTED := $(READING_ROUTED)
+clock-reading: export READING_SPEF := $(READING_SPEF)
+clock-reading: export READING_SDC := $(or $(READING_SDC),$(FUNC_SDC))
+clock-reading:
+	@$(call pnr,flow/lib/read_clock.tcl,$(READING_OUT).log) || { tail -20 $(READING_OUT).log; exit 1; }
+	@tail -1 $(READING_OUT).txt
 
 # CI
 # Stops on a constraint that matches nothing or leaves an endpoint unconstrained, an

@@ -1,5 +1,6 @@
 set analysis_corners {SS FF}
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/clock_gates.tcl
 
 read_db $build/placed.odb
 set scenes [flow_read_modes $modes $analysis_corners]
@@ -12,9 +13,22 @@ set_dont_use $dont_use
 set_wire_rc -clock -layer M5
 set_routing_layers -clock $clock_layers
 
-# TREE
+# CLOCK GATES
+# Read before the tree (runs/ record of the partition's clock tree), the gates drove
+# 16 to 289 registers each through two buffer levels of their own, so a gated register
+# sat five cells from the pin. Split into copies of at most clock_gate_group registers,
+# each at its group's median, a gate drives its registers itself.
 set start [clock seconds]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
+lassign [gates_split $clock_gate_group $clock_gate_sizes] gates copies resized
+puts "clock gates: $gates in the netlist, $copies copies added, $resized resized"
+set clock_net [get_full_name [get_nets -of_objects [get_ports clk]]]
+lassign [gates_leaf_buffers $clock_net $clock_gate_group $clock_leaf_buffer] registers leaves
+puts "free registers: $registers on $leaves leaf buffers"
+detailed_placement
+check_placement -verbose
+
+# TREE
+clock_tree_synthesis -clk_nets $clock_net -buf_list $clock_buffers -root_buf $clock_root \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $reports/cts.rpt
 

@@ -33,6 +33,9 @@ set clock_root BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 30               ;# ps
 set clock_max_slew 65               ;# ps at the slow corner, under 60 at the typical one
+set clock_gate_group 32             ;# registers a gate drives at most
+set clock_gate_sizes {{16 ICGx4_ASAP7_75t_L} {32 ICGx8DC_ASAP7_75t_L}}
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L  ;# about the delay of an ICGx8DC at 32 registers
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
 
 # POWER
