@@ -3,10 +3,10 @@ S ?= build/scan
 SCAN_CHECK := python3 scripts/scan_shift_check.py
 SCAN_SEED ?= 1
 SCAN_KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-SCAN_MODELS := tb/scan/scan_cells.v tb/scan/ICGx1_ASAP7_75t_L.v rtl/models/fakeram_256x128.v rtl/models/fakeram7_64x256.v
+SCAN_MODELS := tb/scan/scan_cells.v tb/scan/clock_gates.v rtl/models/fakeram_256x128.v rtl/models/fakeram7_64x256.v
 SCAN_CASES := $(sort $(wildcard tests/cases/scan/*.case))
 XCHECK_SOURCES = $(PARTITION_RTL) rtl/models/fakeram_256x128.v rtl/models/fakeram7_64x256.v
-XCHECK_BENCH := tb/scan/ICGx1_ASAP7_75t_L.v tb/scan/scan_cells.v tb/scan/xcheck_tb.sv
+XCHECK_BENCH := tb/scan/clock_gates.v tb/scan/scan_cells.v tb/scan/xcheck_tb.sv
 XCHECK_CASES := $(sort $(wildcard tests/cases/xcheck/*.case))
 
 .PHONY: scan-check-partition scan-check-top xcheck scan-selftest xcheck-selftest
@@ -47,6 +47,43 @@ scan-check-top: $(S)/top/hsr_top.v $(P)/placed.def
 	@$(call scan_prepare,$(S)/top/hsr_top.v,hsr_top,32,tb/scan/scan_top_tb.sv,$(S)/top/shift,--partition-netlist $(P)/placed.v)
 	@$(call scan_shift,$(S)/top/shift,scan_top_tb)
 	@$(call scan_judge,$(S)/top/shift)
+
+# FINAL NETLISTS
+# The same checks on the routed netlists of both levels and on both ECO layouts, with
+# every clock gate copy, hold buffer and ECO cell in the chains' clock and data paths.
+.PHONY: scan-check-final scan-check-partition-final scan-check-top-final scan-check-partition-eco scan-check-top-eco
+scan-check-final: scan-check-partition-final scan-check-top-final scan-check-partition-eco scan-check-top-eco
+
+# $(call scan_partition_netlist,NETLIST,DIR)
+define scan_partition_netlist
+	@test -f $(1) || { echo "FAIL: $(1) is missing"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(call scan_prepare,$(1),hsr_partition,4,tb/scan/scan_partition_tb.sv,$(2))
+	@$(call scan_shift,$(2),scan_partition_tb)
+	@$(call scan_judge,$(2))
+endef
+
+# $(call scan_top_netlist,TOP_NETLIST,PARTITION_NETLIST,DIR)
+define scan_top_netlist
+	@test -f $(1) || { echo "FAIL: $(1) is missing"; exit 1; }
+	@test -f $(2) || { echo "FAIL: $(2) is missing"; exit 1; }
+	@rm -rf $(3) && mkdir -p $(3)
+	@$(call scan_prepare,$(1),hsr_top,32,tb/scan/scan_top_tb.sv,$(3),--partition-netlist $(2))
+	@$(call scan_shift,$(3),scan_top_tb)
+	@$(call scan_judge,$(3))
+endef
+
+scan-check-partition-final:
+	$(call scan_partition_netlist,$(P)/final.v,$(S)/final/partition)
+
+scan-check-top-final:
+	$(call scan_top_netlist,$(T)/final.v,$(P)/final.v,$(S)/final/top)
+
+scan-check-partition-eco:
+	$(call scan_partition_netlist,$(PE)/eco.v,$(S)/eco/partition)
+
+scan-check-top-eco:
+	$(call scan_top_netlist,$(TE)/eco.v,$(PE)/eco.v,$(S)/eco/top)
 
 # SCAN SELF-TEST
 # Each case puts one planned fault into a copy of the placed partition. The simulation

@@ -221,8 +221,10 @@ signoff:
 	step ir-maps $(MAKE) --no-print-directory ir-maps & wait; \
 	step own-checks-selftest $(MAKE) --no-print-directory own-checks-selftest; \
 	step floorplan-check $(MAKE) --no-print-directory hsr_top-check; \
-	step scan-partition $(MAKE) --no-print-directory scan-check-partition; \
-	step scan-top $(MAKE) --no-print-directory scan-check-top; \
+	step scan-partition $(MAKE) --no-print-directory scan-check-partition-final & \
+	step scan-partition-eco $(MAKE) --no-print-directory scan-check-partition-eco & wait; \
+	step scan-top $(MAKE) --no-print-directory scan-check-top-final & \
+	step scan-top-eco $(MAKE) --no-print-directory scan-check-top-eco & wait; \
 	step reset-xcheck $(MAKE) --no-print-directory xcheck; \
 	step handoff $(MAKE) --no-print-directory handoff; \
 	passed=$$(grep -l '^passed' $(O)/signoff/*.status | wc -l); \
