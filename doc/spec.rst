@@ -468,9 +468,42 @@ Clock insertion
 
 Port budgets count from the mean clock arrival at the block's registers, and the chip's tree is
 balanced to the block's insertion delay. The insertion delay is still kept short so that the warp
-ports' output budget does not depend on a long balanced path: at the slow corner it is at most
-300 ps from the ``clk`` pin to any register, of which at most 180 ps inside a partition. The
-warp port registers sit at the early end of the allowed skew.
+ports' output budget does not depend on a long balanced path: at the slow corner the mean clock
+arrival at the registers is at most 300 ps from the ``clk`` pin, of which at most 180 ps inside a
+partition, the same mean that the port budgets count from. The warp port registers sit at the
+early end of the allowed skew.
+
+Each partition's tree has one leaf cell in front of every register. The clock gates of the RTL
+are split in the layout into copies that share their clock, enable and test enable, one to each
+compact group of at most 32 registers, placed at the group's median and sized ``ICGx8DC``; the
+free registers get ``BUFx12f`` leaf buffers in the same groups. A root buffer at the pin and two
+buffer levels reach the leaf cells. The top uses the same leaf cells for its own registers. Its
+trunk is a ``BUFx24`` root at the ``clk`` pin, a 0.288 um M7 wire down the centre channel to two
+``BUFx24`` spine drivers, and 0.288 um M6 wires west and east along the spine. At each partition
+column a tap drives the two partitions' clock pins, and a zone tap the tree of the top's own leaf
+cells nearest that column.
+
+The least delay of the trunk follows from the kit's figures. From the ``clk`` pin to the farthest
+partition clock pin is about 560 um: 110 um down the centre channel and 430 um along the spine,
+and the stubs across it. A wire of width *w* has the sheet resistance of the kit's minimum-width
+figure (0.380 ohm a square on M6, 0.401 on M7) over *w*. Its capacitance is taken as the
+minimum-width figure (0.176 fF/um on M6, 0.147 on M7), which a wider wire never undercuts, so each
+figure below is a lower bound. A stage is the buffer's slow-corner table delay at the slew that
+the stage before it hands on, plus the wire's Elmore delay. The best number of equal stages for
+560 um, from ``scripts/clock_floor.py``:
+
+=======  ==========  ==========  ==========  ==========  ==========
+layer    0.032 um    0.160 um    0.288 um    0.416 um    0.544 um
+=======  ==========  ==========  ==========  ==========  ==========
+M6       229 ps      122 ps      92 ps       80 ps       74 ps
+M7       212 ps      110 ps      83 ps       73 ps       67 ps
+=======  ==========  ==========  ==========  ==========  ==========
+
+Each entry is the best of ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. At the minimum width the wire
+needs three or four repeaters and at least 212 ps, more than the 120 ps that the cap leaves the
+top once a partition takes 180 ps. From 0.288 um one ``BUFx24`` drives the whole length in 83 to
+92 ps, which leaves about 30 ps for the root stage and the partition tap. The width table steps
+from 0.032 um to 0.160 um, so a double-width rule is not a legal wide wire.
 
 RTL freeze
 ----------

@@ -79,7 +79,7 @@ $(T)/placed.def: $(T)/place.stamp
 # Each stage reads the database of the one before and hashes its DEF, which is written
 # with it.
 $(T)/cts.stamp: FORCE | $(T)/placed.def $(PARTITION_FAST_LIB)
-	@$(STAMP) $@ $(T)/placed.def $(top_route_flow) flow/hsr_top/clock.tcl \
+	@$(STAMP) $@ $(T)/placed.def $(top_route_flow) flow/hsr_top/clock.tcl flow/lib/clock_gates.tcl \
 	  $(TOP_SDCS) $(top_route_kit) --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
 $(T)/cts.def: $(T)/cts.stamp
@@ -235,3 +235,13 @@ $(TE)/eco.gds: $(TE)/eco.def $(KLAYOUT_TECH) $(CELL_GDS) $(ECO_PARTITION_GDS) fl
 	@tail -1 $(TE)/logs/gds.log
 	@rm $(TE)/eco.tmp.gds
 	@mv $(TE)/eco.joined.gds $@
+
+# CLOCK TREE READING
+# $(T)/reports/clock_STAGE_CORNER.txt, as for the partition; the partitions are macros here.
+top_reading = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIBS="$(PARTITION_LIBS)" $(MAKE) -s clock-reading BUILD_DIR=$(T) \
+  READING_SETUP=flow/hsr_top/setup.tcl READING_SDC=constraints/hsr_top/func.sdc
+$(T)/reports/clock_cts_%.txt: $(T)/cts.def
+	@$(top_reading) READING_DB=$(T)/cts.odb READING_CORNER=$* READING_ROUTED=0 READING_OUT=$(T)/reports/clock_cts_$*
+
+$(T)/reports/clock_final_%.txt: $(T)/final.def
+	@$(top_reading) READING_DB=$(T)/final.odb READING_CORNER=$* READING_ROUTED=1 READING_OUT=$(T)/reports/clock_final_$*
