@@ -8,13 +8,29 @@ eco_views := $(PE)/hsr_partition.lef $(foreach corner,$(PARTITION_VIEW_CORNERS),
 .PHONY: hsr_partition-eco
 hsr_partition-eco: $(PE)/eco.def $(PE)/eco.gds $(eco_views)
 
-$(PE)/eco.stamp: FORCE
+# HOT SPOTS
+# Found in the drop map of the partition's virus run on this final layout, which must be
+# newer than the layout. The file changes, and the ECO runs again, only when they move.
+# $(call hot_spots,IR_DIR,LAYOUT,OUT,OPTIONS)
+define hot_spots
+	@mkdir -p $(dir $(3))
+	@test $(1)/VDD.voltage.csv -nt $(2) && test $(1)/VSS.voltage.csv -nt $(2) \
+	  || { echo "FAIL: $(1) holds no virus drop map newer than $(2); run the virus sign-off first"; exit 1; }
+	@python3 scripts/hot_spots.py --ir $(1) --out $(3).tmp $(4)
+	@if cmp -s $(3).tmp $(3); then rm $(3).tmp; else mv $(3).tmp $(3); fi
+endef
+
+$(PE)/hot_spots.txt: FORCE
+	$(call hot_spots,$(SIGNOFF_OUT)/hsr_partition_virus/ir,$(P)/final.def,$@,--share 0.8)
+
+$(PE)/eco.stamp: FORCE | $(PE)/hot_spots.txt
 	@mkdir -p $(PE)/logs
-	@$(STAMP) $@ $(P)/final.odb $(partition_flow) flow/hsr_partition/eco.tcl $(PARTITION_SDCS) \
+	@$(STAMP) $@ $(P)/final.odb $(PE)/hot_spots.txt $(partition_flow) flow/hsr_partition/eco.tcl $(PARTITION_SDCS) \
 	  $(partition_route_kit) $(PLATFORM_DIR)/rcx_patterns.rules --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
 $(PE)/eco.def: export BUILD_DIR := $(PE)
 $(PE)/eco.def: export ECO_START := $(P)/final.odb
+$(PE)/eco.def: export ECO_HOT_SPOTS := $(PE)/hot_spots.txt
 $(PE)/eco.def: $(PE)/eco.stamp
 	@echo "power ECO: $(PE)/logs/eco.log"
 	@$(call pnr,flow/hsr_partition/eco.tcl,$(PE)/logs/eco.log) || { tail -40 $(PE)/logs/eco.log; exit 1; }

@@ -205,8 +205,8 @@ signoff:
 	step partition-signoff verdict signoff/hsr_partition.toml partition-signoff & wait; \
 	step top-signoff verdict signoff/hsr_top.toml top-signoff; \
 	step partition-virus measured signoff/hsr_partition_virus.toml partition-virus --out $(SIGNOFF_OUT)/hsr_partition_virus & \
-	step partition-four signoff run signoff/hsr_partition_four.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_partition_four & \
-	step partition-eco $(MAKE) --no-print-directory hsr_partition-eco & wait; \
+	step partition-four signoff run signoff/hsr_partition_four.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_partition_four & wait; \
+	step partition-eco $(MAKE) --no-print-directory hsr_partition-eco & \
 	step top-virus top_workload virus & step top-four top_workload four & wait; \
 	step partition-eco-signoff verdict signoff/hsr_partition_eco.toml partition-eco-signoff & \
 	step partition-eco-sustained signoff run signoff/hsr_partition_eco_workload.toml --only power,ir \

@@ -46,47 +46,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports and drives scan_out low"
 
-# The ECO may move only the clock buffers that it spreads. Sign-off leaves fill out of the
-# placement item.
+# The ECO may move only the clock gates that it spreads, as in hsr_partition_eco.toml.
+# Sign-off leaves fill out of the placement item.
 [frozen]
 start = "build/hsr_partition/final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO spreads the clock buffers that share a rail in the virus's hot spots"
+reason = "the ECO spreads the clock gates that share a rail in the virus's hot spots"
 except = [
-  "clkbuf_0__13214_",
-  "clkbuf_0__13217_",
-  "clkbuf_0__13218_",
-  "clkbuf_0__13260_",
-  "clkbuf_0__13261_",
-  "clkbuf_0__13262_",
-  "clkbuf_0__13263_",
-  "clkbuf_0__13267_",
-  "clkbuf_0__13268_",
-  "clkbuf_0__13269_",
-  "clkbuf_0__13270_",
-  "clkbuf_0__13273_",
-  "clkbuf_0__13274_",
-  "clkbuf_0__13275_",
-  "clkbuf_0__13278_",
-  "clkbuf_0__13279_",
-  "clkbuf_0__13281_",
-  "clkbuf_0__13282_",
-  "clkbuf_0__13283_",
-  "clkbuf_0__13284_",
-  "clkbuf_0__13285_",
-  "clkbuf_0__13286_",
-  "clkbuf_leaf_2__13262_",
-  "clkbuf_leaf_2__13269_",
-  "clkbuf_0__13230_",
-  "clkbuf_0__13239_",
-  "clkbuf_0__13241_",
-  "clkbuf_0__13242_",
-  "clkbuf_0__13244_",
-  "clkbuf_0__13245_",
-  "clkbuf_0__13248_",
-  "clkbuf_0__13251_",
-  "clkbuf_0__13253_",
-  "clkbuf_0__13254_",
+  "u_row_writer.g_sram[0].g_slot[2].u_data.u_clock_gate.u_icg_copy3",
+  "u_row_writer.g_sram[0].g_slot[3].u_data.u_clock_gate.u_icg_copy3",
+  "u_row_writer.g_sram[1].g_slot[2].u_data.u_clock_gate.u_icg_copy3",
+  "u_sort_merge.u_egress.g_slot[1].u_contents.u_clock_gate.u_icg_copy2",
+  "u_sort_merge.u_egress.g_slot[3].u_contents.u_clock_gate.u_icg_copy2",
+  "u_sort_merge.u_egress.g_slot[8].u_contents.u_clock_gate.u_icg_copy1",
+  "u_sort_merge.u_merge.g_next[2].u_entries.u_clock_gate.u_icg_copy3",
+  "u_sort_merge.u_merge.g_run[2].u_entries.u_clock_gate.u_icg_copy3",
 ]
 
 # Power and drop with the sustained workload's activity, as in hsr_partition_common.toml.

@@ -17,17 +17,23 @@ set dbu [$block getDbUnitsPerMicron]
 set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # HOT SPOTS
-# Windows of the power virus's drop map (x1 y1 x2 y2 in um). The first holds the root
-# buffers of the ingress FIFO's 32 gated clocks and their clock gates, the second ten
-# other root buffers, both midway between two M6 pin straps.
-set hot_windows {
-  {84.0 3.7 96.5 35.5}
-  {50.0 46.9 60.0 67.9}
+# Windows of the power virus's drop map (x1 y1 x2 y2 in um), as scripts/hot_spots.py found
+# them in the virus run of this database.
+set hot_windows {}
+set file [open $::env(ECO_HOT_SPOTS)]
+foreach line [split [string trim [read $file]] \n] {
+  lappend hot_windows [lrange $line 0 3]
 }
+close $file
+if {[llength $hot_windows] == 0} {
+  error "no hot spot in $::env(ECO_HOT_SPOTS)"
+}
+puts "hot spots: [join $hot_windows {, }]"
 set m6_reach 5.4                    ;# new M6 straps reach this far past a window
-set spread_dx 2.7                   ;# clock buffers on one rail stay half a strap pitch apart
+set spread_dx 2.7                   ;# clock leaf cells on one rail stay half a strap pitch apart
 set spread_dy 0.54                  ;# two rows, so no rail is shared
 set spread_padding 1                ;# sites
+set spread_reach 5.4                ;# um that a leaf cell may end from its start
 
 # START
 extract_parasitics -ext_model_file $rcx_rules -for_timing
@@ -159,10 +165,14 @@ foreach name {VDD VSS} {
 
   foreach window $hot_windows {
     lassign [lmap value $window {eco_um $value}] x1 y1 x2 y2
+    # the M6 straps around the window, or the outermost ones at the partition's edge
     set below [lindex [lmap y $m6 {expr {$y <= $y1 ? $y : [continue]}}] end]
     set above [lindex [lmap y $m6 {expr {$y >= $y2 ? $y : [continue]}}] 0]
-    if {$below eq {} || $above eq {}} {
-      error "$name: no M6 strap below or above the window $window"
+    if {$below eq {}} {
+      set below [lindex $m6 0]
+    }
+    if {$above eq {}} {
+      set above [lindex $m6 end]
     }
 
     # M5: a strap midway between each two existing ones, from one M6 strap to another
@@ -219,29 +229,15 @@ puts [join $strap_log \n]
 puts "straps: [llength $strap_log] added with $added_vias vias"
 puts "copied at a rail: [lmap item $rail_via {lindex $item 0}], at an M6 strap: [lmap item $strap_via {lindex $item 0}]"
 
-# SPREAD CLOCK BUFFERS
-# A buffer of a gated clock keeps its place unless another one sits on the same rail
-# within spread_dx. Those in conflict go to the nearest free point of a grid of spread_dx
-# by spread_dy inside their window, and only they are legalised. The ungated tree stays,
-# because the input ports' hold paths end on its registers with little slack: moving two
-# of its buffers here cost those paths 1.3 ps at the fast corner in sign-off.
-proc eco_gated {inst} {
-  while {1} {
-    set input [lsearch -inline -all -not [lmap iterm [$inst getITerms] {
-      expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {}]
-    set net [[lindex $input 0] getNet]
-    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {$master ni $::clock_buffers} {
-      return 0
-    }
-  }
+# SPREAD LEAF CELLS
+# A leaf cell of the clock tree, a clock gate or a free registers' leaf buffer, keeps its
+# place unless another one sits on the same rail within spread_dx. Those in conflict go
+# to the nearest free point of a grid of spread_dx by spread_dy inside their window, and
+# only they are legalised. The buffers above the leaf cells stay, since every register's
+# clock arrival and the ports' hold paths depend on them.
+proc eco_leaf_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match ICG* $master] || ($master eq $::clock_leaf_buffer && [string match *_leaf*_buffer [$inst getName]])}]
 }
 
 proc eco_center {inst} {
@@ -266,7 +262,7 @@ foreach window $hot_windows {
   lassign [lmap value $window {eco_um $value}] x1 y1 x2 y2
   set buffers {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_buffers || ![eco_gated $inst]} {
+    if {![eco_leaf_cell $inst]} {
       continue
     }
     lassign [eco_center $inst] x y
@@ -296,7 +292,7 @@ foreach window $hot_windows {
       }
     }
     if {$best eq {}} {
-      error "no free place for clock buffer $name"
+      error "no free place for clock leaf cell $name"
     }
     lassign $best distance u v
     dict set start_origin [$inst getName] [$inst getOrigin]
@@ -309,8 +305,8 @@ foreach window $hot_windows {
   }
 }
 
-# LEGALISE THE MOVED BUFFERS
-# Every other cell is locked, so the legaliser moves only the buffers, and the padding
+# LEGALISE THE MOVED LEAF CELLS
+# Every other cell is locked, so the legaliser moves only the leaf cells, and the padding
 # keeps their neighbours apart from them.
 set locked {}
 foreach inst [$block getInsts] {
@@ -322,13 +318,36 @@ foreach inst [$block getInsts] {
 set moved_names [lmap inst $moved {$inst getName}]
 set_placement_padding -instances [get_cells $moved_names] -left $spread_padding -right $spread_padding
 detailed_placement
+
+# Where the rows about a hot spot are full the legaliser can carry a gate far from its
+# registers. Such a gate goes back to its start and is legalised again without padding.
+set carried {}
+foreach inst $moved {
+  lassign [dict get $start_origin [$inst getName]] x y
+  lassign [$inst getOrigin] u v
+  if {abs($u - $x) + abs($v - $y) > [eco_um $spread_reach]} {
+    $inst setLocation $x $y
+    lappend carried $inst
+  }
+}
+if {[llength $carried] > 0} {
+  foreach inst $moved {
+    if {$inst ni $carried} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [get_cells [lmap inst $carried {$inst getName}]] -left 0 -right 0
+  detailed_placement
+}
+puts "clock leaf cells carried back: [llength $carried]"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# A buffer that the legaliser put back on its start keeps its wires.
+# A leaf cell that the legaliser put back on its start keeps its wires.
 set moved [lmap inst $moved {expr {[$inst getOrigin] ne [dict get $start_origin [$inst getName]] ? $inst : [continue]}}]
-puts "clock buffers moved: [llength $moved]"
+puts "clock leaf cells moved: [llength $moved]"
 
 # NETS TO ROUTE AGAIN
 # The moved buffers' nets, and every signal net with a wire or via on a layer of a new

@@ -15,16 +15,18 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # HOT SPOTS
-# Windows of the power virus's drop map, x1 y1 x2 y2 in um, about the centre channel.
-# The first holds the hit ingress and allocator clock gates with their root buffers,
-# where the channel meets the spine from the north. The second holds the 18 clock gates
-# of the egress skid buffers and their BUFx24 roots, and the third the leaf buffers of
-# those gated clocks in the south channel.
-set hot_windows {
-  {553.0 109.0 589.0 142.0}
-  {553.0 86.0 589.0 109.0}
-  {565.0 54.0 578.0 86.0}
+# Windows of the power virus's drop map at the top's own cells (x1 y1 x2 y2 in um), as
+# scripts/hot_spots.py found them in the virus run of this database.
+set hot_windows {}
+set file [open $::env(ECO_HOT_SPOTS)]
+foreach line [split [string trim [read $file]] \n] {
+  lappend hot_windows [lrange $line 0 3]
 }
+close $file
+if {[llength $hot_windows] == 0} {
+  error "no hot spot in $::env(ECO_HOT_SPOTS)"
+}
+puts "hot spots: [join $hot_windows {, }]"
 set spread_dx 2.7                   ;# a new strap pitch between roots on one rail
 set spread_dy 0.54                  ;# two rows, so that no rail is shared
 set spread_padding 1                ;# sites
@@ -355,33 +357,17 @@ foreach name {VDD VSS} {
 puts [join $strap_log \n]
 puts "straps: [llength $strap_log] added with $added_vias vias"
 
-# SPREAD ROOT BUFFERS
-# A clock buffer of a gated clock keeps its place unless another one sits on the same
-# rail within spread_dx. Those in conflict go to the nearest free point of a grid of
-# spread_dx by spread_dy inside their window and outside the partitions' halo, and only
-# they are legalised, with a site of padding on each side. The ungated tree stays,
-# because it sets the partitions' clock arrival and with it the skew across the hierarchy.
-proc eco_gated {inst} {
-  while {1} {
-    set net {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-        break
-      }
-    }
-    if {$net eq {} || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {$master ni $::clock_buffers} {
-      return 0
-    }
-  }
+# SPREAD LEAF CELLS
+# A leaf cell of the top's clock tree, a clock gate or a free registers' leaf buffer,
+# keeps its place unless another one sits on the same rail within spread_dx. Those in
+# conflict go to the nearest free point of a grid of spread_dx by spread_dy inside their
+# window and outside the partitions' halo, and only they are legalised, with a site of
+# padding on each side. The trunk and the zone trees stay, because they set the clock
+# arrival at the partitions and at every leaf cell, and with it the skew across the
+# hierarchy.
+proc eco_leaf_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match ICG* $master] || ($master eq $::clock_leaf_buffer && [string match *_leaf*_buffer [$inst getName]])}]
 }
 
 proc eco_crowded {x y placed} {
@@ -412,7 +398,7 @@ foreach window $hot_windows {
   lassign [lmap value $window {eco_um $value}] x1 y1 x2 y2
   set buffers {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_buffers || ![eco_gated $inst]} {
+    if {![eco_leaf_cell $inst]} {
       continue
     }
     set box [$inst getBBox]
@@ -444,7 +430,7 @@ foreach window $hot_windows {
       }
     }
     if {$best eq {}} {
-      error "no free place for clock buffer $name"
+      error "no free place for clock leaf cell $name"
     }
     lassign $best distance u v
     dict set start_origin $name [$inst getOrigin]
@@ -472,7 +458,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set moved [lmap inst $moved {expr {[$inst getOrigin] ne [dict get $start_origin [$inst getName]] ? $inst : [continue]}}]
-puts "clock buffers moved: [llength $moved]"
+puts "clock leaf cells moved: [llength $moved]"
 
 # NETS TO ROUTE AGAIN
 # The moved buffers' nets, and every signal net with a wire or via pad on the layer of

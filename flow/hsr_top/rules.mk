@@ -79,7 +79,7 @@ $(T)/placed.def: $(T)/place.stamp
 # Each stage reads the database of the one before and hashes its DEF, which is written
 # with it.
 $(T)/cts.stamp: FORCE | $(T)/placed.def $(PARTITION_FAST_LIB)
-	@$(STAMP) $@ $(T)/placed.def $(top_route_flow) flow/hsr_top/clock.tcl flow/lib/clock_gates.tcl \
+	@$(STAMP) $@ $(T)/placed.def $(top_route_flow) flow/hsr_top/clock.tcl \
 	  $(TOP_SDCS) $(top_route_kit) --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
 $(T)/cts.def: $(T)/cts.stamp
@@ -203,14 +203,20 @@ eco_partition_views := $(ECO_PARTITION_LEF) $(filter-out SS TT FF,$(eco_partitio
 .PHONY: hsr_top-eco-ir
 hsr_top-eco-ir: $(TE)/eco.def $(TE)/eco.gds
 
-$(TE)/eco.stamp: FORCE | $(eco_partition_views)
+# Found among the top's own cells in the drop map of the top's virus run on this final
+# layout, as for the partition.
+$(TE)/hot_spots.txt: FORCE
+	$(call hot_spots,$(SIGNOFF_OUT)/hsr_top_virus/ir,$(T)/final.def,$@,--share 0.8 --exclude '^u_partition_')
+
+$(TE)/eco.stamp: FORCE | $(eco_partition_views) $(TE)/hot_spots.txt
 	@mkdir -p $(TE)/logs
-	@$(STAMP) $@ $(T)/final.odb $(top_route_flow) flow/hsr_top/ir_eco.tcl flow/hsr_top/input_guard.tcl $(TOP_SDCS) $(TECH_LEF) $(SC_LEFS) \
+	@$(STAMP) $@ $(T)/final.odb $(TE)/hot_spots.txt $(top_route_flow) flow/hsr_top/ir_eco.tcl flow/hsr_top/input_guard.tcl $(TOP_SDCS) $(TECH_LEF) $(SC_LEFS) \
 	  $(call cell_libs,SS) $(call cell_libs,FF) $(eco_partition_views) \
 	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
 $(TE)/eco.def: private export BUILD_DIR := $(TE)
 $(TE)/eco.def: private export ECO_START := $(T)/final.odb
+$(TE)/eco.def: private export ECO_HOT_SPOTS := $(TE)/hot_spots.txt
 $(TE)/eco.def: private export PARTITION_LEF := $(ECO_PARTITION_LEF)
 $(TE)/eco.def: private export PARTITION_LIBS := $(eco_partition_libs)
 $(TE)/eco.def: $(TE)/eco.stamp
