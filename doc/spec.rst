@@ -477,13 +477,11 @@ Each partition's tree has one leaf cell in front of every register. The clock ga
 are split in the layout into copies that share their clock, enable and test enable, one to each
 compact group of at most 32 registers, placed at the group's median and sized ``ICGx8DC``; the
 free registers get ``BUFx12f`` leaf buffers in the same groups. A root buffer at the pin and two
-buffer levels reach the leaf cells. The top uses the same leaf cells for its own registers. Its
-trunk is a ``BUFx24`` root at the ``clk`` pin, a 0.288 um M7 wire down the centre channel to two
-``BUFx24`` spine drivers, and 0.288 um M6 wires west and east along the spine. At each partition
-column a tap drives the two partitions' clock pins, and a zone tap the tree of the top's own leaf
-cells nearest that column.
+buffer levels reach the leaf cells. At the top the tree builder grows the tree from the ``clk``
+pin and balances the top's registers to the partitions' registers through the partitions' timing
+views.
 
-The least delay of the trunk follows from the kit's figures. From the ``clk`` pin to the farthest
+The least delay from the ``clk`` pin to the partitions follows from the kit's figures. To the farthest
 partition clock pin is about 560 um: 110 um down the centre channel and 430 um along the spine,
 and the stubs across it. A wire of width *w* has the sheet resistance of the kit's minimum-width
 figure (0.380 ohm a square on M6, 0.401 on M7) over *w*. Its capacitance is taken as the
@@ -502,8 +500,15 @@ M7       212 ps      110 ps      83 ps       73 ps       67 ps
 Each entry is the best of ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. At the minimum width the wire
 needs three or four repeaters and at least 212 ps, more than the 120 ps that the cap leaves the
 top once a partition takes 180 ps. From 0.288 um one ``BUFx24`` drives the whole length in 83 to
-92 ps, which leaves about 30 ps for the root stage and the partition tap. The width table steps
-from 0.032 um to 0.160 um, so a double-width rule is not a legal wide wire.
+92 ps. The width table steps from 0.032 um to 0.160 um, so a double-width rule is not a legal
+wide wire.
+
+Sign-off extracts every wire with the resistance of the minimum width, because the kit's
+extraction rules hold that width alone, so for sign-off only the 0.032 um row applies. A trunk
+of 0.288 um wires that the flow's own extraction put at 173 to 207 ps to the partition pins had
+slews of 0.45 ns at the outer columns in sign-off. The cap of 300 ps is therefore out of reach
+at the top in sign-off's terms: the farthest partition pin needs at least 212 ps, and the
+partition 180 ps behind it.
 
 RTL freeze
 ----------

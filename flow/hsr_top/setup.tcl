@@ -87,15 +87,6 @@ set clock_root BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 30               ;# ps, top registers against the partitions' own arrival
 set clock_max_slew 65               ;# ps at the slow corner, under 60 at the typical one
-set clock_gate_group 32             ;# registers a gate drives at most
-set clock_group_span 40             ;# um, half perimeter of a leaf cell's group; the top's free registers lie sparse
-set clock_gate_sizes {{16 ICGx4_ASAP7_75t_L} {32 ICGx8DC_ASAP7_75t_L}}
-set clock_leaf_buffer BUFx12f_ASAP7_75t_L  ;# about the delay of an ICGx8DC at 32 registers
-set clock_trunk_buffer BUFx24_ASAP7_75t_L
-set clock_partition_tap BUFx16f_ASAP7_75t_L
-set clock_trunk_width {M6 0.288 M7 0.288}    ;# legal widths of the kit's width table
-set clock_trunk_spacing {M6 0.072 M7 0.072}  ;# the spacing table's figure for wide wires
-set clock_trunk_layers M6-M7
 set register_clock_buffer BUFx4_ASAP7_75t_R
 set register_clock_step 30          ;# ps, reg_clk may end this far before clk
 
@@ -106,17 +97,6 @@ set bump_size 16.0
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-
-# Centre of a pin, in um
-proc top_pin_x {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [expr {0.5 * ([$box xMin] + [$box xMax]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc top_pin_y {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [expr {0.5 * ([$box yMin] + [$box yMax]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
 
 # CLOCK ACROSS THE HIERARCHY
 # The registers inside a partition are seen through its view: the arrival at its clk pin
