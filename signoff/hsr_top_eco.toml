@@ -92,75 +92,67 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "every register is 16 bits or read-only, so the upper half of the write data names no register (the interface note's register map)"
 
-# The ECO may move only the clock buffers of gated clocks that it spreads in its three hot
-# windows about the centre channel, and the cells that its hold repair legalizes. Sign-off
-# leaves fill out of the placement item.
+# The ECO may move only the clock buffers of gated clocks that it spreads in the hot spots that
+# scripts/hot_spots.py finds in the top's virus run, and resize the hold buffers that its
+# timing repair reaches. Sign-off leaves fill out of the placement item.
 [frozen]
 start = "build/hsr_top/final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO spreads the clock buffers of gated clocks that share a rail in the power virus's hot spots at the centre channel; its timing repair then adds hold buffers at the hit ingress, and the legalizer moves the few cells beside them"
+reason = "the ECO spreads the clock buffers of gated clocks that share a rail in the power virus's hot spots about the centre channel, and its timing repair then resizes hold buffers at the hit ingress"
 except = [
-  # north window, spine and channel from y 109 um up
-  "clkbuf_0__09938_",
-  "clkbuf_leaf_0__09938_",
-  "clkbuf_leaf_0__09939_",
-  "clkbuf_leaf_0__09943_",
-  "clkbuf_leaf_0__09967_",
-  "clkbuf_leaf_0__09968_",
-  "clkbuf_leaf_0__09969_",
-  "clkbuf_leaf_0__09971_",
-  "clkbuf_leaf_1__09937_",
-  "clkbuf_leaf_1__09938_",
-  "clkbuf_leaf_1__09939_",
-  "clkbuf_leaf_1__09940_",
-  "clkbuf_leaf_1__09941_",
-  "clkbuf_leaf_1__09942_",
-  "clkbuf_leaf_1__09943_",
-  "clkbuf_leaf_2__09932_",
-  "clkbuf_leaf_2__09939_",
-  "clkbuf_leaf_3__09934_",
-  "clkbuf_leaf_3__09936_",
-  "clkbuf_leaf_3__09939_",
-  "clkbuf_leaf_3__09940_",
-  "clkbuf_leaf_3__09941_",
-  "clkbuf_leaf_4__09934_",
-  "clkbuf_leaf_4__09939_",
-  "clkbuf_leaf_4__09969_",
-  "clkbuf_leaf_5__09966_",
-  "clkbuf_leaf_5__09971_",
-  "clkbuf_leaf_6__09969_",
-  "clkbuf_leaf_7__09971_",
-  # south window, y 86 to 109 um
-  "clkbuf_0__09946_",
-  "clkbuf_0__09949_",
-  "clkbuf_0__09951_",
-  "clkbuf_0__09964_",
-  "clkbuf_0__09967_",
-  "clkbuf_0__09970_",
+  # spread clock buffers
   "clkbuf_0__09971_",
-  "clkbuf_2_1__f__09953_",
-  "clkbuf_leaf_2__09952_",
-  "clkbuf_leaf_3__09946_",
+  "clkbuf_leaf_0__09967_",
+  "clkbuf_leaf_2__09967_",
+  "clkbuf_leaf_4__09967_",
+  "clkbuf_leaf_3__09972_",
+  "clkbuf_leaf_3__09945_",
+  "clkbuf_leaf_4__09945_",
+  "clkbuf_leaf_5__09945_",
+  "clkbuf_leaf_1__09948_",
   "clkbuf_leaf_3__09948_",
-  "clkbuf_leaf_4__09971_",
-  "clkbuf_leaf_5__09963_",
-  "clkbuf_leaf_5__09964_",
-  "clkbuf_leaf_5__09967_",
-  "clkbuf_leaf_5__09969_",
-  # south channel, y 54 to 86 um
-  "clkbuf_leaf_2__09966_",
-  "clkbuf_leaf_2__09968_",
-  "clkbuf_leaf_2__09970_",
+  "clkbuf_leaf_6__09948_",
+  "clkbuf_leaf_1__09951_",
+  "clkbuf_leaf_2__09952_",
+  "clkbuf_leaf_0__09949_",
+  "clkbuf_leaf_1__09949_",
+  "clkbuf_leaf_2__09949_",
+  "clkbuf_leaf_3__09949_",
+  "clkbuf_0__09943_",
+  "clkbuf_leaf_1__09969_",
+  "clkbuf_leaf_2__09969_",
+  "clkbuf_leaf_3__09969_",
+  "clkbuf_leaf_6__09969_",
+  "clkbuf_leaf_0__09971_",
   "clkbuf_leaf_2__09971_",
+  "clkbuf_leaf_3__09971_",
+  "clkbuf_leaf_5__09971_",
+  "clkbuf_leaf_2__09964_",
+  "clkbuf_leaf_7__09964_",
+  "clkbuf_leaf_1__09966_",
+  "clkbuf_leaf_2__09966_",
+  "clkbuf_leaf_3__09966_",
+  "clkbuf_leaf_3__09944_",
+  "clkbuf_leaf_5__09965_",
+  "clkbuf_leaf_6__09965_",
+  "clkbuf_leaf_1__09970_",
+  "clkbuf_leaf_2__09970_",
   "clkbuf_leaf_3__09970_",
-  "clkbuf_leaf_4__09963_",
-  # hit ingress, north window: resized hold buffers and a gate beside them, legalized around
-  # the ECO's new hold buffers
-  "_30577_",
-  "hold21106",
-  "hold21314",
-  "hold21316",
-  "hold26095",
+  "clkbuf_leaf_5__09970_",
+  # hold buffers that the timing repair resized
+  "hold16351",
+  "hold18210",
+  "hold18453",
+  "hold19547",
+  "hold20879",
+  "hold21151",
+  "hold21188",
+  "hold21199",
+  "hold21209",
+  "hold21336",
+  "hold21339",
+  "hold21340",
+  "hold21345",
 ]
 
 # Power and drop with the power virus's activity, as in hsr_top_virus.toml. make signoff

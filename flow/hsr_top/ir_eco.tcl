@@ -357,17 +357,33 @@ foreach name {VDD VSS} {
 puts [join $strap_log \n]
 puts "straps: [llength $strap_log] added with $added_vias vias"
 
-# SPREAD LEAF CELLS
-# A leaf cell of the top's clock tree, a clock gate or a free registers' leaf buffer,
-# keeps its place unless another one sits on the same rail within spread_dx. Those in
-# conflict go to the nearest free point of a grid of spread_dx by spread_dy inside their
-# window and outside the partitions' halo, and only they are legalised, with a site of
-# padding on each side. The trunk and the zone trees stay, because they set the clock
-# arrival at the partitions and at every leaf cell, and with it the skew across the
-# hierarchy.
-proc eco_leaf_cell {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match ICG* $master] || ($master eq $::clock_leaf_buffer && [string match *_leaf*_buffer [$inst getName]])}]
+# SPREAD ROOT BUFFERS
+# A clock buffer of a gated clock keeps its place unless another one sits on the same
+# rail within spread_dx. Those in conflict go to the nearest free point of a grid of
+# spread_dx by spread_dy inside their window and outside the partitions' halo, and only
+# they are legalised, with a site of padding on each side. The ungated tree stays,
+# because it sets the partitions' clock arrival and with it the skew across the hierarchy.
+proc eco_gated {inst} {
+  while {1} {
+    set net {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+    if {$net eq {} || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {$master ni $::clock_buffers} {
+      return 0
+    }
+  }
 }
 
 proc eco_crowded {x y placed} {
@@ -398,7 +414,7 @@ foreach window $hot_windows {
   lassign [lmap value $window {eco_um $value}] x1 y1 x2 y2
   set buffers {}
   foreach inst [$block getInsts] {
-    if {![eco_leaf_cell $inst]} {
+    if {[[$inst getMaster] getName] ni $clock_buffers || ![eco_gated $inst]} {
       continue
     }
     set box [$inst getBBox]
@@ -430,7 +446,7 @@ foreach window $hot_windows {
       }
     }
     if {$best eq {}} {
-      error "no free place for clock leaf cell $name"
+      error "no free place for clock buffer $name"
     }
     lassign $best distance u v
     dict set start_origin $name [$inst getOrigin]
@@ -458,7 +474,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set moved [lmap inst $moved {expr {[$inst getOrigin] ne [dict get $start_origin [$inst getName]] ? $inst : [continue]}}]
-puts "clock leaf cells moved: [llength $moved]"
+puts "clock buffers moved: [llength $moved]"
 
 # NETS TO ROUTE AGAIN
 # The moved buffers' nets, and every signal net with a wire or via pad on the layer of
