@@ -93,14 +93,13 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "every register is 16 bits or read-only, so the upper half of the write data names no register (the interface note's register map)"
 
 # The ECO may move only the clock buffers of gated clocks that it spreads in the hot spots that
-# scripts/hot_spots.py finds in the top's virus run, and resize the hold buffers that its
-# timing repair reaches. Sign-off leaves fill out of the placement item.
+# scripts/hot_spots.py finds in the top's virus run. Its timing repair adds and resizes hold
+# buffers, which the placement item allows. Sign-off leaves fill out of the placement item.
 [frozen]
 start = "build/hsr_top/final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO spreads the clock buffers of gated clocks that share a rail in the power virus's hot spots about the centre channel, and its timing repair then resizes hold buffers at the hit ingress"
+reason = "the ECO spreads the clock buffers of gated clocks that share a rail in the power virus's hot spots about the centre channel"
 except = [
-  # spread clock buffers
   "clkbuf_0__09971_",
   "clkbuf_leaf_0__09967_",
   "clkbuf_leaf_2__09967_",
@@ -139,20 +138,6 @@ except = [
   "clkbuf_leaf_2__09970_",
   "clkbuf_leaf_3__09970_",
   "clkbuf_leaf_5__09970_",
-  # hold buffers that the timing repair resized
-  "hold16351",
-  "hold18210",
-  "hold18453",
-  "hold19547",
-  "hold20879",
-  "hold21151",
-  "hold21188",
-  "hold21199",
-  "hold21209",
-  "hold21336",
-  "hold21339",
-  "hold21340",
-  "hold21345",
 ]
 
 # Power and drop with the power virus's activity, as in hsr_top_virus.toml. make signoff
