@@ -127,10 +127,13 @@ during the RTL.
      - serious
      - Port budgets count from the mean clock arrival at the registers, so insertion is not spent
        from them; the insertion delay is still capped at 300 ps at the slow corner, 180 ps of it in
-       a partition. Not met: the partition's tree is 195.8 ps mean (run SP9) and the top's
-       registers see 480.2 ps (runs ST10, ST11; 478.9 ps after the ECO, STE11), both listed as
-       open; a designed trunk at the top (T9) did no better.
-     - clock tree reports at both levels; port timing in sign-off
+       a partition. The partition meets its share with clock gates split into sized copies at
+       their registers (179.6 ps mean, run SP10). The top's registers see 473.4 ps (run ST12), still
+       open: sign-off extracts every wire at the minimum width's resistance, for which the
+       specification derives at least 212 ps to the farthest partition pin, and three designed
+       trees (T9) and three more (TA1 to TA3, T13) did no better in sign-off's terms.
+     - clock tree reports at both levels; sign-off ``clocks`` (runs SP10, ST12); records P10 and
+       T12, T13
    * - S6
      - Ten accepted hits wait in an ingress FIFO when the flush command arrives on its own path;
        the partition flushes its open buckets, and the ten hits then open new buckets that wait for

@@ -17,10 +17,12 @@ Running
 #. the top to its final layout and GDS (``hsr_top-final``), beside the partition's sign-off
    (``signoff/hsr_partition.toml``),
 #. the top's sign-off (``signoff/hsr_top.toml``), alone,
-#. power and drop of both levels with the power virus's activity (``signoff/hsr_partition_virus.toml``,
-   ``signoff/hsr_top_virus.toml``, ``--only power,ir``) and with the sustained workload on four
-   partitions (``signoff/hsr_partition_four.toml``, ``signoff/hsr_top_four.toml``), beside the
-   partition's power-virus ECO (``hsr_partition-eco``),
+#. power and drop of the partition with the power virus's activity
+   (``signoff/hsr_partition_virus.toml``, ``--only power,ir``) and with the sustained workload on
+   four partitions (``signoff/hsr_partition_four.toml``),
+#. the partition's power-virus ECO (``hsr_partition-eco``), beside the top's power and drop with
+   the virus's activity and on four partitions (``signoff/hsr_top_virus.toml``,
+   ``signoff/hsr_top_four.toml``),
 #. the partition ECO's whole sign-off with the virus's activity (``signoff/hsr_partition_eco.toml``),
    power and drop of the ECO'd partition on the sustained workload
    (``signoff/hsr_partition_eco_workload.toml``) and on four partitions, beside the top's
@@ -31,15 +33,22 @@ Running
    timing on the ECO layouts (``own-ir-eco``, ``own-flat-timing-eco``), and the drop maps
    (``ir-maps``, in ``build/ir_maps/``),
 #. the own checks' self-test (``own-checks-selftest``), the floorplan check (``hsr_top-check``),
-   the scan shift checks (``scan-check-partition``, ``scan-check-top``) and the reset X check
-   (``xcheck``),
+   the scan shift checks on the final netlists of both levels and both ECO layouts
+   (``scan-check-partition-final``, ``scan-check-top-final``, ``scan-check-partition-eco``,
+   ``scan-check-top-eco``) and the reset X check (``xcheck``),
 #. the hand-off views of the ECO databases (``handoff``, in ``build/handoff/``).
 
 Steps within one item run side by side. A whole sign-off of the top takes most of the machine's
 47 GB, so it runs alone.
 
 The virus runs on the base levels measure the ECO's start, so their steps pass once power and
-drop have been computed, whatever the drop. The ECO's own sign-off judges the drop.
+drop have been computed, whatever the drop. The ECO's own sign-off judges the drop. Each ECO takes
+its hot spots from its level's virus run: ``scripts/hot_spots.py`` bins the drop of both rails on a
+5 um grid, keeps the bins within 80% of the worst, and writes the worst three connected spots as
+windows (the top's among its own cells only). make refuses a virus run that is older than the
+layout. The ECO's configuration lists in its ``[frozen]`` table the cells that the ECO moves,
+taken from the ECO's report; a change of layout changes them, and the frozen check then fails
+until the table follows.
 
 A copy of a partition draws one power for the master at the top. For the virus, the four-partition
 and the ECO's runs, ``scripts/macro_power_config.py`` writes the top's configuration into
@@ -328,8 +337,8 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
 * The BIST engine compares the SRAMs' read data without first registering it at full width. Its
   paths meet timing in sign-off, with the SRAMs' typical-only views.
 * The scan shift simulation is timing-free. Lock-up latch hold and the ``scan_en`` tree are judged
-  only by static timing in ``scan_shift``. It simulates the placed netlists, where the chains are
-  stitched, and not the final ones, which later stages change only by buffers and sizes.
+  only by static timing in ``scan_shift``. ``make signoff`` runs it on the final netlists of both
+  levels and of both ECO layouts; CI runs it on the placed netlists, where the chains are stitched.
 * SRAM power and the SRAMs' timing come from typical-only views and the specification's fixed
   figures, so power, IR drop and every path through an SRAM are estimates.
 * Sign-off's DRC runs on a sample of about a fifth of each die's windows. A rule broken only over

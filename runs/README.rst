@@ -523,3 +523,62 @@ one, gives the paths, the cause and what followed.
      - as SPE9, STE11
      - 51.2 mW, 428.4 mW
      - `excerpts <signoff/hsr_top_eco_release.txt>`_
+   * - P10
+     - partition
+     - final; clock gates split into 352 ``ICGx8DC`` copies at their groups' medians, 73 leaf
+       buffers, builder on the clk net only (attempt PA2 of three)
+     - +45.6
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 39,680
+     - 53.9% utilization; clock 179.3 ps mean at SS
+     - `P10 <p10_partition_clock_tree.rst>`_
+   * - SP10
+     - partition
+     - whole sign-off of P10 in the working build; every technical check passes, ``record``
+       fails on the moved figures (run without ``--record``)
+     - +57.9
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 33,846 synthesized
+     - 32.1 mW; clock 179.6 ps mean at SS
+     - `P10 <p10_partition_clock_tree.rst>`_
+   * - T12
+     - top
+     - final on P10, the builder's tree as T11 (chosen after attempts TA1 to TA3 and T13)
+     - +44.9
+     - 0
+     - +2.5 (FF, with the guard band)
+     - 0
+     - 0
+     - 37,373
+     - 82.8% utilization
+     - `T12, T13 <t12_t13_top_clock.rst>`_
+   * - T13
+     - top
+     - final on P10 with a 0.288 um trunk and zone taps (attempt TA2); sign-off's timing checks
+       fail on the trunk's slews at the outer columns, not adopted
+     - +32.3
+     - 0
+     - +0.0 (FF, with the guard band)
+     - 0
+     - 0
+     - not counted
+     - 82.9% utilization
+     - `T12, T13 <t12_t13_top_clock.rst>`_
+   * - ST12
+     - top
+     - whole sign-off of T12 in the working build; every technical check passes, ``record`` and
+       ``levels`` (which reads SP10's verdict) fail
+     - +52.5
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 23,575 synthesized
+     - 276.4 mW; clock 473.4 ps mean at SS
+     - `T12, T13 <t12_t13_top_clock.rst>`_

@@ -116,3 +116,53 @@ The stages to the latest register at SS are now the root (8.6 ps), ``clkbuf_2_0_
 The mean is 0.7 ps inside the cap. The reading matched sign-off's on P9 within 0.4 ps (196.2
 against 195.8 ps, and 195.9 ps with sign-off's own parasitics), and sign-off's figure for P10
 is in the SP10 record below.
+
+Sign-off of P10
+---------------
+
+The whole sign-off of P10 in the working build (run SP10) passed every technical check. It failed
+only ``record``, which compares the run's figures with ``runs/signoff.csv``: the power on the
+sustained workload rose from 30.72 to 32.10 mW, beyond the 2% band. ``make signoff`` records
+the figures before it compares. Sign-off's mean clock arrival at SS is 179.6 ps, so the partition
+meets its share of the cap, by 0.4 ps.
+
+Worst paths of SP10, mode func, from sign-off's reports:
+
+=====  ==============================================  ===========================================  ========
+check  start                                           end                                          slack
+=====  ==============================================  ===========================================  ========
+setup  ``u_page_reader.run_index[1]``                  ``u_sort_merge.u_sorter.u_middle.q[106]``    +57.9 ps
+setup  ``u_page_reader.run_index[1]``                  ``u_sort_merge.u_sorter.u_middle.q[73]``     +58.0 ps
+setup  ``u_page_reader.run_count[5]``                  ``u_sort_merge.u_sorter.u_middle.q[121]``    +59.7 ps
+hold   ``rst_n`` (input port)                          ``reset_done``                               +1.3 ps
+hold   ``ingress0_data[15]`` (input port)              ``lane_data[15]``                            +1.4 ps
+hold   ``ingress2_data[5]`` (input port)               ``lane_data[101]``                           +1.5 ps
+=====  ==============================================  ===========================================  ========
+
+Setup at SS, hold at FF. The worst hold ends at the input ports, as on P9 (+3.1 ps).
+
+Against release 1.0
+-------------------
+
+P9 and SP9 are release 1.0's; P9's hold buffers and clock power come from the same commit built
+again (the flow repeats exactly). Mean and worst insertion are sign-off's, midway between early
+and late; clock power is the flow's reading at SS with default activity.
+
+=========================================  ================  ================
+figure                                     1.0 (P9, SP9)     1.1 (P10, SP10)
+=========================================  ================  ================
+insertion at SS, mean / worst              195.8 / 210.0 ps  179.6 / 192.6 ps
+insertion at FF, mean / worst              122.0 / 134.4 ps  111.2 / 124.2 ps
+spread of the registers at SS              34.0 ps           22.5 ps
+clock power at SS                          5.71 mW           5.41 mW
+hold buffers in the final netlist          3,514             3,356
+cells without taps                         40,152            39,680
+power, sustained workload (sign-off)       30.72 mW          32.10 mW
+setup WNS, SS                              +47.1 ps          +57.9 ps
+hold WNS, FF                               +3.1 ps           +1.3 ps
+=========================================  ================  ================
+
+Skew across the hierarchy is in the unit's records (MS3 for 1.0, MS4 for 1.1). The sustained
+power rose by 1.38 mW. The rise was not split by cell: sign-off's clock group on SP10 is 3.50 mW,
+and SP9's report was not kept. Every gate copy takes the clock at its input on every cycle, and an
+``ICGx8DC``'s input is 2.7 times an ``ICGx1``'s, so the 352 copies are the likely cause.

@@ -118,3 +118,47 @@ The flow's figures after its timing ECO: partition pins 237 to 272 ps at SS, the
 registers at 430.6 ps and the top's at 457.2 ps mean, skew across the hierarchy 85.6 ps at SS and
 62.1 ps at FF, nine reg_clk buffers at the root. The power rises with the partitions' (SP10), whose
 352 gate copies toggle at their inputs on every cycle.
+
+Worst paths of ST12, mode func, from sign-off's reports:
+
+=====  ================================================  ===============================================  ========
+check  start                                             end                                              slack
+=====  ================================================  ===============================================  ========
+setup  ``warp1_ready`` (input port)                      ``u_egress_skid_1.count_q[3]``                   +52.5 ps
+setup  ``warp0_ready`` (input port)                      ``u_egress_skid_0.u_out.q[120]``                 +54.8 ps
+setup  ``warp0_ready`` (input port)                      ``u_egress_skid_0.u_out.q[127]``                 +55.1 ps
+hold   ``u_egress_skid_1.gen_entry[3].u_entry.q[139]``   ``u_egress_skid_1.u_out.q[139]`` (scan input)    +3.8 ps
+hold   ``u_spine_egress.gen_half[0].gen_port[1]``        ``u_egress_skid_1.u_out.q[28]`` (scan input)     +4.3 ps
+       ``.u_beat.q[4]``
+hold   ``u_egress_skid_1.gen_entry[3].u_entry.q[80]``    ``u_egress_skid_1.u_out.q[80]`` (scan input)     +4.8 ps
+=====  ================================================  ===============================================  ========
+
+Setup at SS, hold at FF.
+
+Against release 1.0
+-------------------
+
+T11 and ST11 are release 1.0's. Sign-off's figures where the run kept them; the worst arrival of
+ST11 was not kept, and the flow's reading of both layouts (extracted wires, at SS) stands beside
+it. Hold buffers and clock power (the flow's reading at SS with default activity) come from T11
+built again at release 1.0's commit.
+
+=========================================  ======================  ======================
+figure                                     1.0 (T11, ST11)         1.1 (T12, ST12)
+=========================================  ======================  ======================
+insertion at SS, mean (sign-off)           480.2 ps                473.4 ps
+insertion at SS, worst (sign-off)          not kept                489.4 ps
+insertion at SS, mean / worst (flow)       460.5 / 474.8 ps        456.9 / 474.9 ps
+insertion at FF, mean (sign-off)           319.5 ps                305.4 ps
+insertion at FF, mean / worst (flow)       302.3 / 316.4 ps        293.1 / 305.2 ps
+clock power at SS                          5.14 mW                 4.79 mW
+hold buffers in the final netlist          8,400                   4,780
+top's cells without taps                   41,547                  37,373
+power, sustained workload (sign-off)       265.7 mW                276.4 mW
+setup WNS, SS                              +16.0 ps                +52.5 ps
+hold WNS, FF                               +2.9 ps                 +3.8 ps
+=========================================  ======================  ======================
+
+Skew across the hierarchy is in the unit's records (MS3, MS4). T12 differs from T11 only in the
+partition, P10 for P9: with it the top needs 3,620 fewer hold buffers and gains 36.5 ps of setup at
+the warp ready inputs.
