@@ -156,7 +156,9 @@ models sees it directly.
      - hand-off models, ECO layouts
 
 Tree paths are read at a 20 ps transition on the clock pin. Every figure is that of the ECO
-layouts PE9 and TE11, which are the ones handed off (record MS3). Before the ECO the top's mean
+layouts PE9 and TE11, which are release 1.0's hand-off (record MS3). The layouts of release 1.1,
+whose hand-off is not yet built, clock the partition's registers 179.6 ps after its pin and the
+unit's registers 473.4 ps after the ``clk`` pin at SS (runs SP10 and ST12, before the ECO). Before the ECO the top's mean
 arrival was 480.2 ps at SS (run ST11) and the partition's 195.8 ps (run SP9); the ECO moved
 gated-clock buffers and changed them by about 1 ps.
 
@@ -401,6 +403,8 @@ What the views assume
 Open points
 -----------
 
-* Clock insertion exceeds the specification's cap at both levels (478.9 ps at the unit's registers
-  and 196.5 ps inside a partition at SS, against 300 and 180 ps).
-* The scan shift check simulates the placed netlists, not the handed-off ones.
+* Clock insertion exceeds the specification's cap of 300 ps at SS at the unit's registers (478.9 ps
+  in release 1.0's hand-off, 473.4 ps on the layouts of release 1.1). Inside a partition 1.1 meets
+  its 180 ps (179.6 ps); 1.0's hand-off has 196.5 ps.
+* Release 1.0's scan shift check simulated the placed netlists; from 1.1 on it simulates the final
+  netlists of both levels and both ECO layouts.

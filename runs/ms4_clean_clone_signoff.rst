@@ -1,0 +1,45 @@
+MS4: make signoff from a clean clone, stopped by a shortage of memory
+=====================================================================
+
+``make signoff`` ran on commit ``f6dd30d`` in a fresh clone with ``build/`` linked to an empty
+folder. It rebuilt P10 and T12 and their ECOs, and every database and hot spot file came out as in
+the working build (the ECOs' hot spot windows and moved cells compared equal). Ten steps passed:
+
+==============================  ================================================  ==========
+step                            result                                            time
+==============================  ================================================  ==========
+partition build and views       P10, 39,680 cells, 53.9%                          125 s
+top build                       T12, 37,373 cells                                 393 s
+partition sign-off (SP10)       **SIGNOFF PASS**, 27 checks                       961 s
+top sign-off (ST12)             **SIGNOFF PASS**, 28 checks                       2,186 s
+partition virus (SPV10)         49.0 mW; drop 0.47% VDD, 0.58% VSS                747 s
+partition four (SPF10)          35.0 mW; drop 0.38% VDD, 0.36% VSS                778 s
+partition ECO (PE10)            8 clock gate copies moved, 19 straps, 1,198 vias  66 s
+top virus (STV12)               410.3 mW; top's own cells 1.11% VDD, 1.11% VSS    780 s
+top four (STF12)                299.5 mW; top's own cells 1.06% VDD, 1.06% VSS    783 s
+top ECO (TE12)                  37 clock buffers moved, 57 straps, 6,780 vias     394 s
+==============================  ================================================  ==========
+
+While the partition ECO's sign-off, its sustained and four-partition runs and the top ECO's build
+ran side by side, we started a DRC run of the top (seed 1) in the working build. The machine ran
+out of memory and the kernel killed the partition ECO's sign-off (389 s in, after its coverage
+check). The run could no longer pass whole, and we stopped it. The DRC run was stopped too and
+has not been repeated on T12.
+
+What followed in the working build
+----------------------------------
+
+The working build holds the same layouts, so the remaining steps ran there, one or two at a time.
+Their results stand in runs/README.rst under their own names:
+
+* the partition ECO's whole sign-off (SPE10), which fails ``slack``: hold at FF from ``rst_n`` to
+  ``reset_done`` is -0.15 ps, where the base layout has +1.3 ps; everything else passes, the
+  frozen table included, and the virus drop falls to 0.47% VDD and 0.45% VSS;
+* its sustained and four-partition runs (SPE10W, SPE10F);
+* the own checks on the base layouts (layout targets, drop of the sustained and four-partition
+  workloads); the flat timing of that first run lost its slow functional scene to the same
+  shortage of memory and was run again;
+* the partition's DRC with seeds 1 to 4 (SD10), all clean, 136 of the 280 windows drawn with
+  SP10's draw.
+
+The sign-off records of SP10 and ST12 in ``runs/signoff.csv`` are the clone's (``--record``).
