@@ -582,3 +582,76 @@ one, gives the paths, the cause and what followed.
      - 23,575 synthesized
      - 276.4 mW; clock 473.4 ps mean at SS
      - `T12, T13 <t12_t13_top_clock.rst>`_
+   * - MS4
+     - both
+     - ``make signoff`` from a clean clone of ``f6dd30d``: SP10, ST12, the virus and
+       four-partition runs and both ECO builds pass (10 steps); stopped when a run of ours beside
+       it ran the machine out of memory and killed the partition ECO's sign-off
+     - see SP10, ST12
+     - 0
+     - see SP10, ST12
+     - 0
+     - 0
+     - P10 39,680, T12 37,373
+     - 1 h 30 min to the stop
+     - `MS4 <ms4_clean_clone_signoff.rst>`_
+   * - SPV10, SPF10, STV12, STF12
+     - both
+     - power and drop of P10 and T12 with the virus's and the four-partition activity
+       (``--only power,ir``), in MS4
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - virus 49.0 mW, 0.47% and 0.58%; top 410.3 mW, own cells 1.11% and 1.11%. Four: 35.0 mW,
+       0.38% and 0.36%; top 299.5 mW, own cells 1.06% and 1.06%
+     - `MS4 <ms4_clean_clone_signoff.rst>`_
+   * - PE10, TE12
+     - both
+     - power-virus IR ECOs on P10 and T12, with hot spots from SPV10 and STV12
+       (``scripts/hot_spots.py``), in MS4 and the working build alike
+     - +45.6, +47.3
+     - 0
+     - +6.4, +2.8 (FF, flow)
+     - 0
+     - 0
+     - 8 gate copies moved, 19 straps; 37 clock buffers moved, 57 straps
+     - 1,198 and 6,780 vias
+     - `MS4 <ms4_clean_clone_signoff.rst>`_
+   * - SPE10
+     - partition
+     - whole sign-off of PE10 with the virus's activity, in the working build: SIGNOFF FAIL on
+       ``slack`` (hold at FF, ``rst_n`` to ``reset_done``), everything else passes
+     - +57.9
+     - 0
+     - -0.15
+     - 0
+     - 0 (56 of 280 windows)
+     - 33,846 synthesized; 8 moved
+     - 49.0 mW; drop 0.47% and 0.45%
+     - `MS4 <ms4_clean_clone_signoff.rst>`_
+   * - STE12
+     - top
+     - whole sign-off of TE12 with the virus's activity, in the working build: every technical
+       check passes, ``levels`` fails on SPE10's verdict
+     - +55.1
+     - 0
+     - +2.1
+     - 0
+     - 0 (529 of 2,645 windows)
+     - 23,575 synthesized; 57 added, 13 resized, 38 moved
+     - 410.6 mW; own cells 0.83% and 0.78%
+     - `MS4 <ms4_clean_clone_signoff.rst>`_
+   * - SD10
+     - partition
+     - sign-off's drc alone on P10 with seeds 1 to 4, passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0; 136 of 280 windows drawn at least once with SP10's draw
+     - not run
+     - not run
+     - this table

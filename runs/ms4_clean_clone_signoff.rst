@@ -43,3 +43,23 @@ Their results stand in runs/README.rst under their own names:
   SP10's draw.
 
 The sign-off records of SP10 and ST12 in ``runs/signoff.csv`` are the clone's (``--record``).
+
+Results of the runs in the working build:
+
+* SPE10, the partition ECO with the virus's activity: 28 checks pass, ``slack`` fails (hold
+  -0.15 ps at FF, ``rst_n`` to ``reset_done``); setup +57.9 ps, virus power 49.0 mW, drop 0.47%
+  VDD and 0.45% VSS (0.47% and 0.58% before the ECO), mean clock arrival 179.8 ps at SS.
+* STE12, the top ECO with the virus's activity: 29 checks pass, ``levels`` fails on SPE10's
+  verdict; setup +55.1 ps, hold +2.1 ps, 410.6 mW, the top's own cells 0.83% VDD and 0.78% VSS
+  (1.11% and 1.11% before), mean clock arrival 471.7 ps at SS; frozen: 57 cells added, 13 resized,
+  38 moved, all allowed.
+* The own IR check passes 20 of 20 items on each of the three workloads after the ECO; the worst
+  copy with the partition's own is 1.12% (VDD, virus, ``u_partition_7``), 1.40% at 1.25 times
+  the power.
+* Flat timing on P10 and T12 passes 32 of 32 items: setup +51.4 ps (func, mbist) and +138.5 ps
+  (scan_shift) at SS, hold +26.5 ps at SS and +3.8 ps at FF, skew across the hierarchy 73.2 ps at
+  SS and 53.1 ps at FF over 107,703 registers. Flat timing on the ECO layouts was not run.
+* The scan shift check passes on the final netlists of P10, T12, PE10 and TE12 (every chain).
+
+Not run for release 1.1: the remaining steps of ``make signoff`` in a clean clone, flat timing on the ECO layouts, the top's DRC with a further seed, the hand-off
+and the release runs.
