@@ -434,13 +434,33 @@ puts "after the ECO's route: $violations violations"
 # that met hold narrowly, up to 10 ps, and took 405 buffers for three scan inputs that
 # failed by 0.8 ps.
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+
+# INPUT GUARD BAND
+# The port budgets count from the register nearest the mean clock arrival, and moving the
+# clock gates moves that arrival: after the first ECO on P10 the input rst_n met hold here
+# but missed it at sign-off by 0.15 ps at FF. The ECO therefore repairs hold with the
+# inputs' hold budget 10 ps tighter, as the base layout's hold stage does
+# (flow/hsr_partition/hold.tcl), and the checks below keep that band.
+set input_guard 10
+foreach {mode sdc} $modes {
+  set_mode $mode
+  set_input_delay -min -$input_guard {*}[at_mean_arrival clk] [all_inputs -no_clocks]
+}
+set_mode [lindex $modes 0]
+flow_report_scenes $scenes $reports/eco_guarded
+
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# The repair may add cells but resizes none: a resized cell is legalised away from its
+# place, and the frozen check allows only the clock gates that the ECO spreads to move.
+# With resizing allowed, 51 cells were resized and 24 of them moved.
 global_route -start_incremental
+set_dont_touch [get_cells *]
 repair_timing -setup
 repair_timing -hold -hold_margin -0.01
+unset_dont_touch [get_cells *]
 set changed 0
 set locked {}
 foreach inst [$block getInsts] {
