@@ -48,7 +48,12 @@ its hot spots from its level's virus run: ``scripts/hot_spots.py`` bins the drop
 windows (the top's among its own cells only). make refuses a virus run that is older than the
 layout. The ECO's configuration lists in its ``[frozen]`` table the cells that the ECO moves,
 taken from the ECO's report; a change of layout changes them, and the frozen check then fails
-until the table follows.
+until the table follows. Each ECO then repairs timing on extracted wires. The partition's repair
+only adds hold buffers, since a resized cell would be legalised off its place and break the frozen
+placement, and it times the inputs' hold with the same 10 ps guard band as the base layout's hold
+stage: moving clock gates moves the register nearest the mean clock arrival, from which the port
+budgets count, and without the band one input met hold in the ECO and missed it by 0.15 ps at
+sign-off (run SPE10).
 
 A copy of a partition draws one power for the master at the top. For the virus, the four-partition
 and the ECO's runs, ``scripts/macro_power_config.py`` writes the top's configuration into

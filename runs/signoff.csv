@@ -27,18 +27,18 @@ hsr_partition_eco,bench_virus_end_ns,2657
 hsr_partition_eco,bench_virus_start_ns,87
 hsr_partition_eco,bench_workload_end_ns,12352
 hsr_partition_eco,bench_workload_start_ns,4160
-hsr_partition_eco,cell_area_um2,7711.7
+hsr_partition_eco,cell_area_um2,7724.53
 hsr_partition_eco,core_area_um2,25440.4
 hsr_partition_eco,die_area_um2,25838.9
 hsr_partition_eco,excepted_endpoints,0
 hsr_partition_eco,exceptions,9
-hsr_partition_eco,hold_slack_ns,-0.000146
+hsr_partition_eco,hold_slack_ns,0.0063
 hsr_partition_eco,period_ns,1
-hsr_partition_eco,power_mw,49.0351
+hsr_partition_eco,power_mw,49.0354
 hsr_partition_eco,setup_slack_ns,0.057881
 hsr_partition_eco,synth_cells,33846
 hsr_partition_eco,timed_endpoints,78265
-hsr_partition_eco,wire_length_um,348003
+hsr_partition_eco,wire_length_um,348190
 hsr_top,bench_four_partitions_end_ns,12441
 hsr_top,bench_four_partitions_start_ns,4249
 hsr_top,bench_hits_per_cycle,4

@@ -142,9 +142,9 @@ except = [
 
 # Power and drop with the power virus's activity, as in hsr_top_virus.toml. make signoff
 # replaces the figure below with that of the ECO'd partition's own virus run on the same layout
-# (scripts/macro_power_config.py); here it is run SPE9's.
+# (scripts/macro_power_config.py); here it is run SPE10b's.
 [power]
 workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-macro_mw.hsr_partition = 51.173
+macro_mw.hsr_partition = 49.035

@@ -10,5 +10,5 @@ to_ns = "virus_end_ns"
 # Each partition draws its own virus power, from the partition's power check with
 # hsr_partition_virus.toml, and not the sustained workload's figure that a hardened block
 # brings by default. make signoff replaces the figure below with that of the partition's run on
-# the same layout (here run SPV3, layout P7).
-macro_mw.hsr_partition = 51.122
+# the same layout (here run SPV10, layout P10).
+macro_mw.hsr_partition = 48.995
