@@ -125,46 +125,46 @@ models sees it directly.
      - FF
      - from
    * - ``clk``, mean arrival at the unit's registers
-     - 478.9
-     - 376.3
-     - 318.3
-     - sign-off ``clocks``, run STE11
+     - 471.7
+     - 364.8
+     - 304.2
+     - sign-off ``clocks``, run STE12b
    * - ``reg_clk``, mean arrival at its registers
-     - 484.9
-     - 342.3
-     - 261.9
-     - sign-off ``clocks``, run STE11
+     - 456.0
+     - 328.3
+     - 254.6
+     - sign-off ``clocks``, run STE12b
    * - ``clk``, mean arrival inside a partition from its pin
-     - 196.5
-     - 148.7
-     - 122.5
-     - sign-off ``clocks``, run SPE9
+     - 179.9
+     - 135.8
+     - 111.4
+     - sign-off ``clocks``, run SPE10b
    * - ``clk`` tree path of the unit's model, shortest to longest
-     - 378.2 to 454.9
-     - 299.3 to 366.0
-     - 253.4 to 315.4
+     - 359.6 to 460.7
+     - 281.6 to 358.8
+     - 235.7 to 302.1
      - hand-off models, ECO layouts
    * - ``reg_clk`` tree path of the unit's model
-     - 477.9 to 489.3
-     - 338.4 to 346.9
-     - 258.7 to 265.9
+     - 441.9 to 456.3
+     - 318.6 to 329.7
+     - 247.0 to 256.2
      - hand-off models, ECO layouts
    * - ``clk`` tree path of the partition's model
-     - 159.3 to 220.8
-     - 121.3 to 166.1
-     - 99.4 to 138.9
+     - 151.9 to 196.3
+     - 114.1 to 153.4
+     - 91.9 to 129.6
      - hand-off models, ECO layouts
 
 Tree paths are read at a 20 ps transition on the clock pin. Every figure is that of the ECO
-layouts PE9 and TE11, which are release 1.0's hand-off (record MS3). The layouts of release 1.1,
-whose hand-off is not yet built, clock the partition's registers 179.6 ps after its pin and the
-unit's registers 473.4 ps after the ``clk`` pin at SS (runs SP10 and ST12, before the ECO). Before the ECO the top's mean
-arrival was 480.2 ps at SS (run ST11) and the partition's 195.8 ps (run SP9); the ECO moved
-gated-clock buffers and changed them by about 1 ps.
+layouts PE10b and TE12b, which are release 1.1's hand-off (record MS5). Before the ECO the top's
+mean arrival was 473.4 ps at SS (run ST12) and the partition's 179.6 ps (run SP10); the ECO moved
+gated-clock buffers and clock gate copies and changed them by less than 2 ps. Release 1.0's
+hand-off had 478.9 ps at the unit's registers and 196.5 ps inside a partition (runs STE11 and
+SPE9).
 
 The insertion is above the specification's cap of 300 ps at SS, of which 180 ps inside a partition.
 The port budgets do not depend on it, since they count from the mean arrival, but the chip's tree
-must drive the unit's ``clk`` pin about 470 ps (SS) to 310 ps (FF) ahead of the chip's registers
+must drive the unit's ``clk`` pin about 470 ps (SS) to 300 ps (FF) ahead of the chip's registers
 that exchange data with the unit. The chip's own tree will not scale across corners exactly as the
 unit's does, and the difference comes out of the port budgets below.
 
@@ -241,38 +241,39 @@ Power was computed at TT (0.70 V) from the testbench's activity.
      - drop at the unit's own cells, VDD and VSS
      - from
    * - sustained (``workload``)
-     - 30.7
-     - 265.7
-     - 0.32%, 0.31%
-     - 0.89%, 0.83%
-     - runs SPE9W, STE11W
+     - 32.1
+     - 276.6
+     - 0.38%, 0.35%
+     - 0.97%, 0.97%
+     - runs SPE10bW, STE12bW
    * - sustained, four partitions (``four_partitions``)
-     - 33.7
-     - 289.2
-     - 0.34%, 0.32%
-     - 0.91%, 0.85%
-     - runs SPE9F, STE11F
+     - 35.1
+     - 299.9
+     - 0.38%, 0.36%
+     - 1.06%, 1.06%
+     - runs SPE10bF, STE12bF
    * - power virus (``virus``)
-     - 51.2
-     - 428.4
-     - 0.44%, 0.47%
-     - 0.96%, 0.89%
-     - runs SPE9, STE11
+     - 49.0
+     - 410.6
+     - 0.47%, 0.45%
+     - 0.83%, 0.78%
+     - runs SPE10b, STE12b
 
-Every figure is that of the ECO layouts, which are handed off (record MS3, which also gives the
+Every figure is that of the ECO layouts, which are handed off (record MS5, which also gives the
 drop at each partition copy and the figures before the ECO).
 
 SRAM power is the specification's fixed figure per macro (3.0 mW for ``fakeram_256x128`` and 2.5 mW
 for ``fakeram7_64x256``, 11 mW a partition), so every power and drop figure is an estimate. The drop
 limit is 3% per rail at 1.25 times the sustained power, which is 2.4% at the sustained power, shared
-as 0.6% inside a partition and 1.8% from the bumps to the unit's cells. The virus exceeds the
-partition's share on VSS before the IR ECO (0.62%, run SPV9) and is within it after.
+as 0.6% inside a partition and 1.8% from the bumps to the unit's cells. Before the IR ECO the virus
+comes within 0.02% of the partition's share on VSS (0.58%, run SPV10; release 1.0's layout
+exceeded it, 0.62%, run SPV9), and the ECO brings it to 0.45%.
 
 The bumps are 16 um pads on a 50 um grid over the whole outline, 22 columns by 4 rows, with the
 first pad centred at (46.158, 37.455) um. VDD and VSS alternate along both axes, VDD where the sum
 of column and row is even, so each rail has 44 bumps. Each pad lands on the unit's M9 straps, and
 sign-off takes five source points on the straps under each pad (``signoff/hsr_top_bumps.toml``).
-At the sustained power a VDD bump carries about 265.7 mW / 0.70 V / 44 = 8.6 mA, and 13.9 mA under
+At the sustained power a VDD bump carries about 276.6 mW / 0.70 V / 44 = 9.0 mA, and 13.3 mA under
 the virus.
 
 The abstract's supply pins are only the ends of the unit's rails and straps at the die edge (M1, M2
@@ -355,11 +356,9 @@ inverse of the shifted value, as listed below. Chains 1 and 2 each hold one lock
      - 28, 29
 
 Each chain holds 3,096 or 3,097 partition flip-flops and 269 or 270 top flip-flops, so a full load
-takes 3,367 shift cycles. These lengths come from the scan shift check of record MS3, which
-simulates the placed netlists of the layouts handed off. The chains are stitched at placement and no
-later stage stitches again, so the handed-off netlists hold the same chains (12,385 scan cells in a
-partition, 8,627 in the top and two lock-up latches). The check did not simulate the final netlists
-themselves.
+takes 3,367 shift cycles. These lengths come from the scan shift check of record MS5, which
+simulates the final netlists of the ECO layouts handed off, both levels, through every chain (12,385
+scan cells in a partition, 8,627 in the top and two lock-up latches).
 
 Scan capture is not a timed mode. The constraints time only shift, at 10 ns, and the functional
 modes with ``test_mode`` at 0. At-speed capture would need a mode of its own.
@@ -403,8 +402,6 @@ What the views assume
 Open points
 -----------
 
-* Clock insertion exceeds the specification's cap of 300 ps at SS at the unit's registers (478.9 ps
-  in release 1.0's hand-off, 473.4 ps on the layouts of release 1.1). Inside a partition 1.1 meets
-  its 180 ps (179.6 ps); 1.0's hand-off has 196.5 ps.
-* Release 1.0's scan shift check simulated the placed netlists; from 1.1 on it simulates the final
-  netlists of both levels and both ECO layouts.
+* Clock insertion exceeds the specification's cap of 300 ps at SS at the unit's registers: 471.7 ps
+  in release 1.1's hand-off (478.9 ps in release 1.0's). Inside a partition 1.1's hand-off meets its
+  180 ps with 179.9 ps (1.0's had 196.5 ps).

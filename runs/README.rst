@@ -655,3 +655,63 @@ one, gives the paths, the cause and what followed.
      - not run
      - not run
      - this table
+   * - PE10b, TE12b
+     - both
+     - power-virus IR ECOs on P10 and T12 as PE10 and TE12, with the partition's hold repair at
+       the inputs' 10 ps guard band and by added buffers only (commit ``ce70acc``); in MS5 and the
+       working build alike
+     - +45.6, +47.3
+     - 0
+     - +2.0 with the guard band, +2.8 (FF, flow)
+     - 0
+     - 0
+     - as PE10 plus 176 hold buffers; as TE12
+     - 1,198 and 6,780 vias
+     - `MS5 <ms5_clean_clone_signoff.rst>`_
+   * - SPE10b
+     - partition
+     - whole sign-off of PE10b with the virus's activity, in MS5: SIGNOFF PASS, 28 checks
+     - +57.9
+     - 0
+     - +6.3
+     - 0
+     - 0 (56 of 280 windows)
+     - 33,846 synthesized; 8 moved
+     - 49.0 mW; drop 0.47% and 0.45%
+     - `MS5 <ms5_clean_clone_signoff.rst>`_
+   * - STE12b
+     - top
+     - whole sign-off of TE12b with the virus's activity, in MS5: SIGNOFF PASS, 29 checks
+     - +55.1
+     - 0
+     - +2.1
+     - 0
+     - 0 (529 of 2,645 windows)
+     - 23,575 synthesized; 57 added, 13 resized, 38 moved
+     - 410.6 mW; own cells 0.83% and 0.78%
+     - `MS5 <ms5_clean_clone_signoff.rst>`_
+   * - MS5
+     - both
+     - ``make signoff`` from a clean clone of ``ce70acc``: 28 of 28 steps pass, the ten before
+       the partition ECO's sign-off in the first attempt, the rest in the same clone after the disk
+       had filled
+     - see SP10, ST12
+     - 0
+     - see SPE10b, STE12b
+     - 0
+     - 0
+     - P10 39,680, T12 37,373
+     - about 2 h, then 1 h 49 min
+     - `MS5 <ms5_clean_clone_signoff.rst>`_
+   * - RSPE10b, RSTE12b
+     - both
+     - ``signoff run --release`` on the ECO configurations, same build as MS5, commits
+       ``ce70acc`` and ``098a7a4``: SIGNOFF PASS, 29 and 30 checks
+     - +57.9, +55.1
+     - 0
+     - +6.3, +2.1
+     - 0
+     - 0
+     - as SPE10b, STE12b
+     - 49.0 mW, 410.6 mW
+     - `excerpts <signoff/hsr_top_eco_release.txt>`_
