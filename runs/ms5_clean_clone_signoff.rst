@@ -48,15 +48,14 @@ top four (STF12)                299.5 mW; top's own cells 1.06%, 1.06%          
 top ECO (TE12b)                 37 clock buffers moved, 57 hold buffers, 57       195 s
                                 straps, 6,780 vias
 *disk full; the run ended*
-partition ECO sign-off          **SIGNOFF PASS**, 28 checks, virus 49.0 mW;       1,229 s
-(SPE10b)                        drop 0.47% VDD, 0.45% VSS
-partition ECO sustained         32.1 mW; drop 0.38% VDD, 0.35% VSS                1,211 s
-(SPE10bW)
-partition ECO four (SPE10bF)    35.1 mW; drop 0.38% VDD, 0.36% VSS                1,220 s
+partition ECO run (SPE10b)      **SIGNOFF PASS**, 28 checks, virus 49.0 mW;       1,229 s
+                                drop 0.47% VDD, 0.45% VSS
+partition ECO sustained (W)     32.1 mW; drop 0.38% VDD, 0.35% VSS                1,211 s
+partition ECO four (F)          35.1 mW; drop 0.38% VDD, 0.36% VSS                1,220 s
 top ECO sign-off (STE12b)       **SIGNOFF PASS**, 29 checks, virus 410.6 mW;      2,196 s
                                 top's own cells 0.83% VDD, 0.78% VSS
-top ECO sustained (STE12bW)     276.6 mW; top's own cells 0.97%, 0.97%            1,016 s
-top ECO four (STE12bF)          299.9 mW; top's own cells 1.06%, 1.06%            999 s
+top ECO sustained (W)           276.6 mW; top's own cells 0.97%, 0.97%            1,016 s
+top ECO four (F)                299.9 mW; top's own cells 1.06%, 1.06%            999 s
 own IR check after the ECO      20 of 20 items on each workload                   54 s
 drop maps                       16 maps, base and ECO runs                        50 s
 flat timing, ECO layouts        32 of 32 items                                    1,892 s
@@ -69,6 +68,8 @@ scan shift, final netlists      P10 and PE10b 5 of 5, T12 and TE12b 33 of 33    
 reset X check                   passes                                            1 s
 hand-off                        views of the ECO databases, ``build/handoff``     103 s
 ==============================  ================================================  ==========
+
+(W) and (F) are the runs SPE10bW, SPE10bF, STE12bW and STE12bF.
 
 The clone stands outside the working copy's folder, where the locked limits are not at hand, so
 sign-off's lock check had nothing to compare and counted as not applicable in every run;
