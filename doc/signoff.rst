@@ -354,8 +354,9 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
   ``scripts/drc_windows.py``; each seed after the first added fewer new windows (32, 21, 16, 12).
   The top's DRC on T11 ran with sign-off's own draw (run ST11) and with seed 1 (run SDT11), both
   without a marker beyond the classes that stock blocks break. Together they cover 815 of the
-  2,645 windows (30.8%); the second draw added 290 new ones. The partition's
-  windows repeat eight times inside the top, so the top's draw adds partition windows that the
+  2,645 windows (30.8%); the second draw added 290 new ones. On T12 the same two draws (runs ST12
+  and SDT12) are clean as well and cover 803 windows (30.4%), 278 of them new in the second. The
+  partition's windows repeat eight times inside the top, so the top's draw adds partition windows that the
   partition's runs may not have drawn.
 * The four clock leaf nets that drive the partitions' clk pins take the default routing rule
   rather than the tree's double spacing, to give the pin fields their tracks. No check judges

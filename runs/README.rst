@@ -715,3 +715,14 @@ one, gives the paths, the cause and what followed.
      - as SPE10b, STE12b
      - 49.0 mW, 410.6 mW
      - `excerpts <signoff/hsr_top_eco_release.txt>`_
+   * - SDT12
+     - top
+     - sign-off's drc alone on T12 with seed 1 (``--only drc --seed 1``), in MS5's build, passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0; 803 of 2,645 windows drawn at least once with ST12's draw
+     - not run
+     - not run
+     - `MS5 <ms5_clean_clone_signoff.rst>`_

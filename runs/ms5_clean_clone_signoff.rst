@@ -118,9 +118,11 @@ Release runs
 Both compared their figures with the records of this run in ``runs/signoff.csv`` (``record``, 22
 and 23 items). Their status lines are in ``runs/signoff/``.
 
-Not run
--------
+After the release runs
+----------------------
 
-* The top's DRC with a further seed (``--only drc --seed 1``) on T12: its first attempt ran
-  beside MS4 and was stopped, and it has not been run since. The partition's DRC ran with seeds 1 to
-  4 (run SD10).
+The top's DRC with a further seed (``--only drc --seed 1``, run SDT12) ran alone on T12 in the
+same build, beside CI only: it passes, without a marker beyond the classes that stock blocks break,
+in 27 min. With sign-off's own draw of ST12 it covers 803 of the 2,645 windows (30.4%,
+``scripts/drc_windows.py``), 278 of them new in the second draw. Its first attempt had run beside
+MS4 and was stopped. The partition's DRC ran with seeds 1 to 4 (run SD10).
