@@ -21,10 +21,10 @@ top ECO (TE12)                  37 clock buffers moved, 57 straps, 6,780 vias   
 ==============================  ================================================  ==========
 
 While the partition ECO's sign-off, its sustained and four-partition runs and the top ECO's build
-ran side by side, we started a DRC run of the top (seed 1) in the working build. The machine ran
+ran side by side, a DRC run of the top (seed 1) was started in the working build. The machine ran
 out of memory and the kernel killed the partition ECO's sign-off (389 s in, after its coverage
-check). The run could no longer pass whole, and we stopped it. The DRC run was stopped too and
-has not been repeated on T12.
+check). The run could no longer pass whole, and it was stopped. The DRC run was stopped too; it
+ran alone later as SDT12 (record MS5).
 
 What followed in the working build
 ----------------------------------

@@ -21,10 +21,10 @@ Ten steps passed, up to both ECO builds. During the partition ECO's sign-off the
 out of space: scratch folders of earlier runs, an earlier clone's build and the working build
 shared it with this run. Sign-off stopped the partition ECO's ``power`` and ``ir`` on a bus error
 in the activity simulator's build and its ``mutants`` on 'No space left on device', so that run
-failed with three errors; the steps after it failed on the same error or could not start, and the
-run ended. Nothing was judged wrongly: every failing step named the full disk.
+failed with three errors; the steps after it failed on write errors or could not start, and the
+run ended. No step passed on the full disk: each one after it stopped with an error.
 
-We freed 75 GB of scratch runs and the earlier clone's build, and ran the remaining steps in the
+75 GB of scratch runs and the earlier clone's build were removed, and the remaining steps ran in the
 same clone with the same commands: the recipe of ``make signoff`` from the partition ECO's
 sign-off on, with the steps before it left as they were. The top's ECO step found its outputs up
 to date. The step logs of the first attempt were kept beside the clone.
