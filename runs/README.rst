@@ -585,7 +585,7 @@ one, gives the paths, the cause and what followed.
    * - MS4
      - both
      - ``make signoff`` from a clean clone of ``f6dd30d``: SP10, ST12, the virus and
-       four-partition runs and both ECO builds pass (10 steps); stopped when a run of ours beside
+       four-partition runs and both ECO builds pass (10 steps); stopped when a further run beside
        it ran the machine out of memory and killed the partition ECO's sign-off
      - see SP10, ST12
      - 0
