@@ -43,7 +43,7 @@ VIEWS_SDC := $(PARTITION_SDC_DIR)/views.sdc
 export PLACE_DENSITY := 0.60
 export FLOW_THREADS
 
-partition_flow := flow/lib/flow.tcl flow/lib/scan.tcl flow/hsr_partition/setup.tcl
+partition_flow := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/hsr_partition/setup.tcl
 partition_kit := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) $(call cell_libs,SS)
 partition_route_kit := $(partition_kit) $(call cell_libs,FF) $(PLATFORM_DIR)/setRC.tcl
 

@@ -68,6 +68,53 @@ def spef_header(path, design):
         raise CheckError(f"{path} divides names with {divider}, and the netlists with /")
 
 
+# SPARE FLOPS
+# Spare flops carry no logic, so no path ends at them, but they must be clocked so that
+# an ECO can use them. They are found by name in the netlists.
+
+SPARE_FLOP = re.compile(r"^\s*(SDF\w+)\s+\\?(spare_\d{2}_[a-z0-9]+_\d+)\s*\(")
+
+
+def spare_flops(netlist):
+    found = []
+    with open(netlist) as stream:
+        for line in stream:
+            match = SPARE_FLOP.match(line)
+            if match:
+                found.append(match.group(2))
+    return found
+
+
+def read_spare_arrivals(folder, spares):
+    """{spare flop: {clock: ps}} of the spare flops that the session saw clocked."""
+    wanted = {f"{name}/CLK": name for name in spares}
+    found = {}
+    path = folder / "paths.arrivals.tsv"
+    for line in path.read_text().splitlines():
+        clock, pin, time = line.split("\t")
+        if pin in wanted:
+            found.setdefault(wanted[pin], {})[clock] = float(time)
+    return found
+
+
+def spare_table(spares, arrivals):
+    """Lines of the spare flops' clock arrivals in ps, one column a session."""
+    width = max(len(name) for name in spares)
+    lines = [f"{'spare flop':<{width}}  " + "  ".join(f"{tag:>16}" for tag in arrivals)]
+    for name in spares:
+        cells = []
+        for found in arrivals.values():
+            clocks = (found or {}).get(name)
+            if not clocks:
+                cells.append("none")
+            elif len(clocks) == 1:
+                cells.append(f"{next(iter(clocks.values())):.1f}")
+            else:
+                cells.append("/".join(f"{clock} {time:.1f}" for clock, time in sorted(clocks.items())))
+        lines.append(f"{name:<{width}}  " + "  ".join(f"{cell:>16}" for cell in cells))
+    return lines
+
+
 def partition_instances(netlist, module):
     pattern = re.compile(r"^\s*" + re.escape(module) + r"\s+(\S+)\s*\(")
     found = []
@@ -579,20 +626,23 @@ def skew_detail(arrivals, instances, limit):
     return ok, f"limit {limit:g} ps; " + "; ".join(lines)
 
 
-def judge(report, args, mode, corner, folder, error, instances, preview, slew_limits):
+def judge(report, args, mode, corner, folder, error, instances, preview, slew_limits, spares):
+    """Reports the items of one session and returns the spare flops' arrivals, or None."""
     tag = f"{mode} {corner}"
-    items = ["parasitics", "clocked registers", "setup", "hold", "skew"] + (["clock-path slew"] if slew_limits else [])
+    items = ["parasitics", "clocked registers", "setup", "hold", "skew"] + \
+        (["clock-path slew"] if slew_limits else []) + ["spare clocks"]
     if error:
         for item in items:
             report.item(f"{item} {tag}", False, error)
-        return
+        return None
     try:
         values, examples, slews = read_results(folder)
         arrivals = read_arrivals(folder, instances)
+        spare_arrivals = read_spare_arrivals(folder, spares)
     except (CheckError, OSError, ValueError) as problem:
         for item in items:
             report.item(f"{item} {tag}", False, f"could not read the session: {problem}")
-        return
+        return None
 
     loaded = int(values["unannotated_loaded"])
     partial = int(values["partial_loaded"])
@@ -633,6 +683,18 @@ def judge(report, args, mode, corner, folder, error, instances, preview, slew_li
             over, worst = slews[0]
             report.item(f"clock-path slew {tag}", over == 0, f"{over} clock pins over {limit:g} ps" +
                         (f", worst {worst:.1f} ps" if over else ""))
+
+    missing = [name for name in spares if name not in spare_arrivals]
+    times = [time for clocks in spare_arrivals.values() for time in clocks.values()]
+    if not spares:
+        report.item(f"spare clocks {tag}", False, "the netlists hold no spare flop")
+    elif missing:
+        report.item(f"spare clocks {tag}", False, f"{len(missing)} of {len(spares)} spare flops without a clock "
+                                                  f"arrival: {', '.join(missing[:5])}")
+    else:
+        report.item(f"spare clocks {tag}", True, f"{len(spares)} spare flops clocked, arrivals "
+                                                 f"{min(times):.1f} to {max(times):.1f} ps")
+    return spare_arrivals
 
 
 def main():
@@ -707,8 +769,10 @@ def main():
         for corner in args.corners:
             spefs[corner], joined = flat_parasitics(work, corner, partition_spefs[corner], top_spefs.get(corner),
                                                     instances, args.top)
+        spares = [f"{instance}/{name}" for instance in instances for name in spare_flops(partition_netlist)]
+        spares += spare_flops(top_netlist)
         inputs.update(libraries=libraries, lefs=lefs, netlists=[partition_netlist, top_netlist], spefs=spefs,
-                      instances=instances)
+                      instances=instances, spares=spares)
         return f"{len(instances)} copies of {args.partition}; partition {partition_source}; top {top_source}; " \
                f"{joined} partition port nets joined to the top's nets"
 
@@ -733,9 +797,16 @@ def main():
                    for mode, corner, folder, header in sessions}
         outcomes = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
 
+    spare_arrivals = {}
     for mode, corner, folder, _ in sessions:
-        judge(report, args, mode, corner, folder, outcomes[(mode, corner, folder)], inputs["instances"],
-              args.no_top_parasitics, slew_limits)
+        spare_arrivals[f"{mode} {corner}"] = judge(report, args, mode, corner, folder, outcomes[(mode, corner, folder)],
+                                                   inputs["instances"], args.no_top_parasitics, slew_limits,
+                                                   inputs["spares"])
+
+    if inputs["spares"]:
+        print(f"Clock arrivals at the {len(inputs['spares'])} spare flops (ps):")
+        for line in spare_table(inputs["spares"], spare_arrivals):
+            print("  " + line)
 
     print(f"check_flat_timing: {report.passed} passed, {len(report.failed)} failed")
     return 1 if report.failed else 0

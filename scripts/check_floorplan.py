@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from dataclasses import dataclass, field
@@ -8,6 +9,26 @@ LEGAL_ORIENTATIONS = {"N", "S", "FN", "FS"}
 DEF_ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
                    "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SUPPLY_USES = {"POWER", "GROUND"}
+
+SPARE_NAME = re.compile(r"spare_(\d{2})_([a-z0-9]+)_(\d+)")
+SPARE_MIX = {
+    "inv": ("INVx2_ASAP7_75t_R", 3),
+    "nand2": ("NAND2x1_ASAP7_75t_R", 3),
+    "nor2": ("NOR2x1_ASAP7_75t_R", 3),
+    "aoi21": ("AOI21x1_ASAP7_75t_R", 2),
+    "aoi22": ("AOI22x1_ASAP7_75t_R", 1),
+    "oai21": ("OAI21x1_ASAP7_75t_R", 2),
+    "oai22": ("OAI22x1_ASAP7_75t_R", 1),
+    "xor2": ("XOR2x1_ASAP7_75t_R", 2),
+    "buf2": ("BUFx2_ASAP7_75t_R", 2),
+    "buf4": ("BUFx4_ASAP7_75t_R", 1),
+    "flop": ("SDFHx1_ASAP7_75t_R", 2),
+    "tie": ("TIELOx1_ASAP7_75t_R", 3),
+}
+FLIP_FLOP = re.compile(r"(DFF|SDF|ASYNC_DFF)")
+TIE_CELL = re.compile(r"TIE(HI|LO)")
+CLOCK_GATE = re.compile(r"ICG")
+UNCOUNTED = re.compile(r"(TAPCELL|FILLER|FILL|DECAP|TIE)")
 
 
 class CheckError(Exception):
@@ -425,6 +446,8 @@ class ChainTracer:
                 blocks.append((inst, index))
                 net = self.output_net(inst, "scan_out" + index)
             elif element[0] == "flop":
+                if SPARE_NAME.fullmatch(inst):
+                    raise CheckError(f"chain from {start_port} passes the spare flop {inst}")
                 flops += 1
                 net = self.output_net(inst, "QN") or self.output_net(inst, "Q")
             else:
@@ -623,6 +646,19 @@ def check_layers(top, partition, block, layers, top_settings, partition_settings
            f"{' and '.join(supply_layers)} for supplies only"
 
 
+def scan_flops_of(design):
+    """(scan flops that belong on a chain, spare scan flops by name)"""
+    scan = [c.name for c in design.components.values() if c.master.startswith("SDF")]
+    spares = sorted(name for name in scan if SPARE_NAME.fullmatch(name))
+    return len(scan) - len(spares), spares
+
+
+def spare_flop_list(spares):
+    if not spares:
+        return "no spare flop"
+    return f"{len(spares)} spare flops off the chains: {', '.join(spares)}"
+
+
 def check_top_chains(top, macros, master, chains, per_block):
     tracer = ChainTracer(top, macros, master)
     lengths = []
@@ -638,10 +674,11 @@ def check_top_chains(top, macros, master, chains, per_block):
             found = ", ".join(f"{inst} chain {index}" for inst, index in blocks) or "no partition"
             raise CheckError(f"chain {chain} passes {found}, not {want[0]} chain {want[1]}")
         lengths.append(flops)
-    scan_flops = sum(1 for c in top.components.values() if c.master.startswith("SDF"))
+    scan_flops, spares = scan_flops_of(top)
     if sum(lengths) != scan_flops:
         raise CheckError(f"{scan_flops - sum(lengths)} of {scan_flops} scan flops are off the chains")
-    return f"{chains} chains from scan_in to scan_out, {min(lengths)} to {max(lengths)} top flops each"
+    return f"{chains} chains from scan_in to scan_out, {min(lengths)} to {max(lengths)} top flops each; " \
+           f"{spare_flop_list(spares)}"
 
 
 def check_partition_chains(partition, macros, chains):
@@ -658,7 +695,239 @@ def check_partition_chains(partition, macros, chains):
     inputs = [name for name in partition.pins if re.fullmatch(r"scan_in\[\d+\]", name)]
     if len(inputs) != chains:
         raise CheckError(f"the partition has {len(inputs)} scan inputs, not {chains}")
-    return f"{chains} chains of {min(lengths)} to {max(lengths)} flops"
+    scan_flops, spares = scan_flops_of(partition)
+    if sum(lengths) != scan_flops:
+        raise CheckError(f"{scan_flops - sum(lengths)} of {scan_flops} scan flops of the partition are off the chains")
+    return f"{chains} chains of {min(lengths)} to {max(lengths)} flops; {spare_flop_list(spares)}"
+
+
+# SPARE CELLS
+
+class Spares:
+    """The spare clusters of one level, with the nets on every pin."""
+
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.clusters = {}
+        self.misnamed = []
+        for component in design.components.values():
+            if not component.name.startswith("spare_"):
+                continue
+            match = SPARE_NAME.fullmatch(component.name)
+            if match is None:
+                self.misnamed.append(component.name)
+                continue
+            self.clusters.setdefault(match.group(1), []).append((match.group(2), int(match.group(3)), component))
+        self.net_of = {}
+        for net, connections in design.nets.items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+        self.centres = {}
+        for index, members in self.clusters.items():
+            points = [self.centre(component) for _, _, component in members]
+            self.centres[index] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def centre(self, component):
+        box = bbox(component, self.macros, self.design.units)
+        return (box[0] + box[2]) / 2 / self.design.units, (box[1] + box[3]) / 2 / self.design.units
+
+    def members(self, with_ties=False):
+        for index in sorted(self.clusters):
+            for kind, number, component in sorted(self.clusters[index], key=lambda m: (m[0], m[1])):
+                if with_ties or kind != "tie":
+                    yield index, kind, component
+
+    def need_clusters(self):
+        if not self.clusters:
+            raise CheckError(f"{self.design.path} holds no spare cluster")
+
+    def pins(self, component, direction):
+        """Signal pins of the master in one direction."""
+        macro = self.macros[component.master]
+        return [name for name, pin in macro.pins.items()
+                if pin.direction == direction and pin.use not in SUPPLY_USES]
+
+    def drivers(self, net):
+        found = []
+        for inst, pin in self.design.nets.get(net, []):
+            if inst == "PIN":
+                if self.design.pins.get(pin) is None or self.design.pins[pin].direction != "OUTPUT":
+                    found.append(("PIN", pin))
+                continue
+            macro = self.macros[self.design.components[inst].master]
+            if pin in macro.pins and macro.pins[pin].direction == "OUTPUT":
+                found.append((inst, pin))
+        return found
+
+
+def counted(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
+def check_spare_mix(spares):
+    spares.need_clusters()
+    problems = [f"{name} does not follow spare_CC_KIND_N" for name in sorted(spares.misnamed)]
+    indices = sorted(spares.clusters)
+    expected = [f"{number:02d}" for number in range(len(indices))]
+    if indices != expected:
+        problems.append(f"clusters are numbered {', '.join(indices)}, not 00 to {expected[-1]}")
+    for index in indices:
+        found = {}
+        for kind, number, component in spares.clusters[index]:
+            found.setdefault(kind, []).append((number, component))
+        for kind in sorted(set(found) - set(SPARE_MIX)):
+            problems.append(f"cluster {index} holds {len(found[kind])} cells of unknown kind {kind}")
+        for kind, (master, count) in SPARE_MIX.items():
+            cells = found.get(kind, [])
+            numbers = sorted(number for number, _ in cells)
+            if numbers != list(range(count)):
+                problems.append(f"cluster {index} has {kind} {', '.join(map(str, numbers)) or 'none'}, "
+                                f"not 0 to {count - 1}")
+            for number, component in cells:
+                if component.master != master:
+                    problems.append(f"{component.name} is {component.master}, not {master}")
+    if problems:
+        raise CheckError(f"{counted(len(problems), 'fault')}: {'; '.join(problems[:6])}")
+    cells = sum(count for kind, (_, count) in SPARE_MIX.items() if kind != "tie")
+    return f"{counted(len(indices), 'cluster')} (00 to {indices[-1]}) of {cells} spares " \
+           f"and {SPARE_MIX['tie'][1]} ties each"
+
+
+def check_spare_size(spares, radius):
+    spares.need_clusters()
+    unplaced = [c.name for _, _, c in spares.members(True) if c.status not in ("PLACED", "FIXED")]
+    if unplaced:
+        raise CheckError(f"{len(unplaced)} spare cells are not placed, such as {unplaced[0]}")
+    worst = (0.0, None, None)
+    outside = []
+    for index, _, component in spares.members(True):
+        x, y = spares.centre(component)
+        cx, cy = spares.centres[index]
+        distance = math.hypot(x - cx, y - cy)
+        worst = max(worst, (distance, component.name, index), key=lambda item: item[0])
+        if distance > radius:
+            outside.append(f"{component.name} at {distance:.1f} um")
+    if outside:
+        raise CheckError(f"{counted(len(outside), 'cell')} beyond {radius:g} um of the cluster centre: "
+                         f"{', '.join(outside[:5])}")
+    return f"every cell within {worst[0]:.1f} um of its cluster centre (farthest {worst[1]}), limit {radius:g} um"
+
+
+def check_spare_share(spares, low, high):
+    spares.need_clusters()
+    count = sum(1 for _ in spares.members())
+    others = 0
+    for component in spares.design.components.values():
+        if SPARE_NAME.fullmatch(component.name) or component.name in spares.misnamed:
+            continue
+        if spares.macros[component.master].cls == "BLOCK" or UNCOUNTED.match(component.master):
+            continue
+        others += 1
+    if others == 0:
+        raise CheckError("no logic cell to compare the spares with")
+    share = 100 * count / others
+    detail = f"{count} spares against {others} logic cells, {share:.2f}% (allowed {low:g} to {high:g}%)"
+    if not low <= share <= high:
+        raise CheckError(detail)
+    return detail
+
+
+def check_spare_connections(spares):
+    spares.need_clusters()
+    faults = []
+    inputs = 0
+    for index, _, component in spares.members():
+        macro = spares.macros[component.master]
+        for pin in spares.pins(component, "INPUT"):
+            if macro.pins[pin].use == "CLOCK":
+                continue
+            inputs += 1
+            net = spares.net_of.get((component.name, pin))
+            drivers = spares.drivers(net) if net else []
+            own_ties = [inst for inst, _ in drivers
+                        if inst != "PIN" and TIE_CELL.match(spares.design.components[inst].master)
+                        and inst.startswith(f"spare_{index}_tie_")]
+            if not net:
+                faults.append(f"{component.name} {pin} is open")
+            elif len(drivers) != 1 or not own_ties:
+                source = ", ".join(" ".join(driver) for driver in drivers) or "nothing"
+                faults.append(f"{component.name} {pin} is on {net}, driven by {source}, "
+                              f"not by a tie of cluster {index}")
+        for pin in spares.pins(component, "OUTPUT"):
+            net = spares.net_of.get((component.name, pin))
+            loads = [" ".join(item) for item in spares.design.nets.get(net, []) if item != (component.name, pin)]
+            if loads:
+                faults.append(f"{component.name} {pin} drives {net} ({', '.join(loads[:3])})")
+    if faults:
+        raise CheckError(f"{counted(len(faults), 'fault')}: {'; '.join(faults[:5])}")
+    return f"{inputs} data inputs on their cluster's tie cells, no spare output connected"
+
+
+def check_spare_clocks(spares):
+    spares.need_clusters()
+    register_clocks = set()
+    for component in spares.design.components.values():
+        if SPARE_NAME.fullmatch(component.name):
+            continue
+        if FLIP_FLOP.match(component.master) or CLOCK_GATE.match(component.master):
+            for pin in spares.pins(component, "INPUT"):
+                if spares.macros[component.master].pins[pin].use == "CLOCK":
+                    net = spares.net_of.get((component.name, pin))
+                    if net:
+                        register_clocks.add(net)
+    faults = []
+    nets = {}
+    flops = 0
+    for _, _, component in spares.members():
+        macro = spares.macros[component.master]
+        clock_pins = [pin for pin in spares.pins(component, "INPUT") if macro.pins[pin].use == "CLOCK"]
+        for pin in clock_pins:
+            flops += 1
+            net = spares.net_of.get((component.name, pin))
+            masters = {inst: spares.design.components[inst].master
+                       for inst, _ in spares.drivers(net) if inst != "PIN"} if net else {}
+            gated = [inst for inst, master in masters.items() if CLOCK_GATE.match(master)]
+            tied = [inst for inst, master in masters.items() if TIE_CELL.match(master)]
+            if not net:
+                faults.append(f"{component.name} {pin} is open")
+            elif tied:
+                faults.append(f"{component.name} {pin} is tied by {tied[0]}")
+            elif net not in register_clocks:
+                faults.append(f"{component.name} {pin} is on {net}, which clocks no register")
+            elif gated:
+                faults.append(f"{component.name} {pin} is on {net}, gated by {gated[0]}")
+            else:
+                nets[net] = nets.get(net, 0) + 1
+    if flops == 0:
+        raise CheckError("no spare has a clock pin")
+    if faults:
+        raise CheckError(f"{counted(len(faults), 'fault')}: {'; '.join(faults[:5])}")
+    clocks = ", ".join(f"{net} ({count})" for net, count in sorted(nets.items()))
+    return f"{flops} spare flops on ungated register clocks: {clocks}"
+
+
+def check_spare_reach(spares, reach):
+    spares.need_clusters()
+    centres = list(spares.centres.items())
+    registers = 0
+    worst = (-1.0, None, None)
+    for component in spares.design.components.values():
+        if not FLIP_FLOP.match(component.master) or SPARE_NAME.fullmatch(component.name):
+            continue
+        registers += 1
+        x, y = spares.centre(component)
+        index, distance = min(((index, math.hypot(x - cx, y - cy)) for index, (cx, cy) in centres),
+                              key=lambda item: item[1])
+        if distance > worst[0]:
+            worst = (distance, component.name, index)
+    if registers == 0:
+        raise CheckError(f"{spares.design.path} holds no register")
+    detail = f"largest distance {worst[0]:.1f} um, from {worst[1]} to cluster {worst[2]}, over {registers} registers " \
+             f"(limit {reach:g} um)"
+    if worst[0] > reach:
+        raise CheckError(detail)
+    return detail
 
 
 def main():
@@ -674,6 +943,10 @@ def main():
     parser.add_argument("--keepout", type=float, default=1.0)
     parser.add_argument("--ratio", type=float, nargs=2, default=(4.5, 5.5))
     parser.add_argument("--utilization-target", type=float, default=54.0)
+    parser.add_argument("--spare-share", type=float, nargs=2, default=(0.8, 1.5), metavar=("LOW", "HIGH"),
+                        help="spares as a percentage of the logic cells")
+    parser.add_argument("--spare-radius", type=float, default=10.0)
+    parser.add_argument("--spare-reach", type=float, default=40.0)
     args = parser.parse_args()
 
     report = Report()
@@ -716,6 +989,15 @@ def main():
                                                      args.partition_settings, ("M8", "M9")))
     report.run("partition scan chains", lambda: check_partition_chains(partition, macros, 4))
     report.run("top scan chains", lambda: check_top_chains(top, macros, block.name, 32, 4))
+
+    for level, design in (("partition", partition), ("top", top)):
+        spares = Spares(design, macros)
+        report.run(f"{level} spare mix", lambda: check_spare_mix(spares))
+        report.run(f"{level} spare cluster size", lambda: check_spare_size(spares, args.spare_radius))
+        report.run(f"{level} spare share", lambda: check_spare_share(spares, *args.spare_share))
+        report.run(f"{level} spare connections", lambda: check_spare_connections(spares))
+        report.run(f"{level} spare clocks", lambda: check_spare_clocks(spares))
+        report.run(f"{level} spare reach", lambda: check_spare_reach(spares, args.spare_reach))
 
     print(f"check_floorplan: {report.passed} passed, {len(report.failed)} failed")
     return 1 if report.failed else 0

@@ -13,6 +13,10 @@ MATCH_BITS = 128
 KIT_COMBINATIONAL = ("AO", "INVBUF", "OA", "SIMPLE")
 FLAVOURS = ("R", "L")
 
+SPARE_NAME = re.compile(r"spare_\d{2}_[a-z0-9]+_\d+")
+TIE_CELL = re.compile(r"TIE(HI|LO)")
+SPARE_TIED_PINS = ("D", "SI", "SE")
+
 
 class CheckError(Exception):
     pass
@@ -227,7 +231,7 @@ def trace_chains(module, chains, partition=None):
     net_of = Connectivity(module)
     scan_out_nets = {net_of.port_bit("scan_out", k): k for k in range(chains)}
     results = []
-    on_chain = set()
+    on_chain = {}
     for chain in range(chains):
         result = {"chain": chain, "flops": 0, "latches": 0, "inversions": 0,
                   "partition_flops": 0, "elements": [], "error": None}
@@ -273,7 +277,7 @@ def trace_chains(module, chains, partition=None):
                 result["flops" if role == "flop" else "latches"] += 1
                 result["inversions"] += inverts
                 result["elements"].append((name, role))
-                on_chain.add(name)
+                on_chain[name] = chain
                 net = pins.get(out_pin)
             if net is None:
                 result["error"] = f"broken at {result['elements'][-1][0]}: output unconnected"
@@ -287,9 +291,40 @@ def trace_chains(module, chains, partition=None):
         result["inversions"] %= 2
         results.append(result)
 
-    off_chain = sorted(name for name, (master, _) in module.instances.items()
-                       if cell_role(master) and cell_role(master)[0] == "flop" and name not in on_chain)
-    return results, off_chain
+    flops = [name for name, (master, _) in module.instances.items()
+             if cell_role(master) and cell_role(master)[0] == "flop"]
+    off_chain = sorted(name for name in flops if name not in on_chain and not SPARE_NAME.fullmatch(name))
+    spares = [spare_state(module, net_of, name, on_chain.get(name)) for name in sorted(flops)
+              if SPARE_NAME.fullmatch(name)]
+    return results, off_chain, spares
+
+
+def spare_state(module, net_of, name, chain):
+    """A spare flop's chain, if any, and its data pins that no tie cell or constant holds."""
+    _, pins = module.instances[name]
+    loose = []
+    for pin in SPARE_TIED_PINS:
+        net = pins.get(pin)
+        if net is None:
+            loose.append(f"{pin} open")
+            continue
+        net = net_of.find(net)
+        tied = net.startswith("const:") or any(
+            TIE_CELL.match(module.instances[other][0]) for other, _ in net_of.loads.get(net, []))
+        if not tied:
+            loose.append(f"{pin} on {net}")
+    return {"name": name, "chain": chain, "loose": loose}
+
+
+def spare_faults(spares):
+    """(chain or 'all', detail) for every spare flop on a chain or with a data pin not tied."""
+    faults = []
+    for spare in spares:
+        if spare["chain"] is not None:
+            faults.append((spare["chain"], f"spare flop {spare['name']} is on chain {spare['chain']}"))
+        if spare["loose"]:
+            faults.append(("all", f"spare flop {spare['name']} is not tied: {', '.join(spare['loose'])}"))
+    return faults
 
 
 def next_elements(module, net_of, net, scan_out_nets):
@@ -356,7 +391,9 @@ def rewrite_pin(text, instance, pin, net):
         raise CheckError(f"instance {instance} not found in the netlist text")
     end = text.index(";", start.end())
     body = text[start.end():end]
-    new_body, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", f".{pin}({net})", body)
+    # an escaped name ends at white space
+    net = f"{net} " if net.startswith("\\") else net
+    new_body, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", lambda _: f".{pin}({net})", body)
     if count != 1:
         raise CheckError(f"pin {pin} of {instance} not found")
     return text[:start.end()] + new_body + text[end:]
@@ -369,9 +406,39 @@ def pin_net(text, instance, pin):
     return match.group(1)
 
 
-def mutate_netlist(text, trace, case):
+def add_pin(text, instance, pin, net):
+    """Connects a pin that the netlist text leaves out, as it does an open output."""
+    start = re.search(r"\s" + re.escape(escape(instance).strip()) + r"\s*\(", text)
+    if start is None:
+        raise CheckError(f"instance {instance} not found in the netlist text")
+    end = text.index(";", start.end())
+    if re.search(r"\." + pin + r"\s*\(", text[start.end():end]):
+        raise CheckError(f"pin {pin} of {instance} is already connected")
+    return text[:start.end()] + f".{pin}({net}),\n    " + text[start.end():]
+
+
+def spare_named(spares, name):
+    if not any(spare["name"] == name for spare in spares):
+        raise CheckError(f"the reference netlist has no spare flop {name}")
+    return name
+
+
+def mutate_netlist(text, trace, spares, case):
     """Applies the case's planned fault. Positions count the flops of a chain from scan_in."""
     kind = case["mutation"][0].split()
+    if kind[0] == "spare-in-chain":
+        # The spare takes the scan enable too, so that it shifts and only the spare rule finds it.
+        chain, position = int(kind[1]), int(kind[2])
+        spare = spare_named(spares, kind[3])
+        flop = flop_at(trace, chain, position)
+        text = rewrite_pin(text, spare, "SI", pin_net(text, flop, "SI"))
+        text = rewrite_pin(text, spare, "SE", pin_net(text, flop, "SE"))
+        text = add_pin(text, spare, "QN", "selftest_spare_q")
+        text = rewrite_pin(text, flop, "SI", "selftest_spare_q")
+        return add_wires(text, ["selftest_spare_q"])
+    if kind[0] == "spare-untied":
+        spare = spare_named(spares, kind[1])
+        return rewrite_pin(text, spare, "SE", pin_net(text, flop_at(trace, 0, 0), "SE"))
     if kind[0] == "cut":
         chain, position = int(kind[1]), int(kind[2])
         flop = flop_at(trace, chain, position)
@@ -450,12 +517,15 @@ def prepare(args):
         partition = parsed[args.partition_netlist].get("hsr_partition")
         if partition is None:
             raise CheckError(f"{args.partition_netlist} defines no module hsr_partition")
-        partition_trace, partition_off = trace_chains(partition, 4)
+        partition_trace, partition_off, partition_spares = trace_chains(partition, 4)
         for result in partition_trace:
             print(f"partition chain {result['chain']}: {result['length']} flops"
                   + (f", {result['error']}" if result["error"] else ""))
         if partition_off:
             print(f"partition: {len(partition_off)} scan flops on no chain")
+        faults = spare_faults(partition_spares)
+        print(f"partition: {len(partition_spares)} spare flops, {len(faults) or 'no'} spare faults, "
+              "judged by the partition's own check")
 
     modules = read_netlist(args.netlist)
     if args.top not in modules:
@@ -464,18 +534,18 @@ def prepare(args):
     mutation = None
     if args.case:
         case = read_case(args.case, ("mutation", "expect"))
-        reference, _ = trace_chains(modules[args.top], args.chains, partition_trace)
-        text = mutate_netlist(netlist_path.read_text(), reference, case)
+        reference, _, reference_spares = trace_chains(modules[args.top], args.chains, partition_trace)
+        text = mutate_netlist(netlist_path.read_text(), reference, reference_spares, case)
         netlist_path = out / "mutated.v"
         netlist_path.write_text(text)
         modules = read_netlist(netlist_path)
         mutation = case["mutation"][0]
         print(f"planned fault: {mutation}")
 
-    trace, off_chain = trace_chains(modules[args.top], args.chains, partition_trace)
+    trace, off_chain, spares = trace_chains(modules[args.top], args.chains, partition_trace)
     known = [result["length"] for result in trace if not result["error"]]
-    flop_count = sum(1 for master, _ in modules[args.top].instances.values()
-                     if cell_role(master) and cell_role(master)[0] == "flop")
+    flop_count = sum(1 for name, (master, _) in modules[args.top].instances.items()
+                     if cell_role(master) and cell_role(master)[0] == "flop" and not SPARE_NAME.fullmatch(name))
     longest = max(known) if len(known) == args.chains else flop_count + sum(
         result["length"] for result in partition_trace or [])
     cycles = longest + MARGIN_CYCLES
@@ -511,7 +581,7 @@ def prepare(args):
     with open(out / "trace.json", "w") as handle:
         json.dump({"level": args.top, "chains": args.chains, "cycles": cycles, "seed": args.seed,
                    "netlist": str(netlist_path), "mutation": mutation, "trace": trace,
-                   "off_chain": off_chain, "streams": streams}, handle)
+                   "off_chain": off_chain, "spares": spares, "streams": streams}, handle)
     (out / "cycles").write_text(f"{cycles}\n")
     print(f"{args.top}: {args.chains} chains traced, stimulus of {cycles} cycles in {out / 'stimulus.txt'}")
 
@@ -588,6 +658,10 @@ def judge(args):
     if data["off_chain"]:
         failures.append(("all", "trace", f"{len(data['off_chain'])} scan flops are on no chain, "
                                          f"first {data['off_chain'][0]}"))
+    spares = data["spares"]
+    faults = spare_faults(spares)
+    for chain, detail in faults:
+        failures.append((chain, "spare", detail))
 
     # report
     print(f"Scan shift of {data['level']} ({data['netlist']}), {cycles} cycles, seed {data['seed']}")
@@ -605,13 +679,20 @@ def judge(args):
         print(f"{chain:>5}  {result['flops']:>5}  {result['partition_flops']:>9}  {traced:>6}  {simulated:>9}  "
               f"{inverts:>7}  {result['latches']:>7}  {verdict}")
     if not data["off_chain"]:
-        print(f"Every scan flop of {data['level']} is on a chain.")
+        print(f"Every scan flop of {data['level']} is on a chain, spare flops aside.")
+    if spares:
+        print(f"Spare flops ({len(spares)}), which must be off the chains with D, SI and SE tied: "
+              + ", ".join(spare["name"] for spare in spares))
+    else:
+        print(f"No spare flop in {data['level']}.")
     for chain, kind, detail in failures:
         print(f"FAIL {chain} {kind}: {detail}")
 
-    # one result a chain, and one for the flops left off the chains
-    failed = len([chain for chain in range(chains) if chain in failed_chains]) + (1 if data["off_chain"] else 0)
-    print(f"{chains + 1 - failed} passed, {failed} failed")
+    # one result a chain, one for the flops left off the chains and one for the spare flops
+    items = chains + 1 + (1 if spares else 0)
+    failed = len([chain for chain in range(chains) if chain in failed_chains]) + (1 if data["off_chain"] else 0) \
+        + (1 if faults else 0)
+    print(f"{items - failed} passed, {failed} failed")
     with open(out / "verdict.txt", "w") as handle:
         for chain, kind, detail in failures:
             handle.write(f"{chain} {kind}\n")

@@ -30,8 +30,6 @@ flow_check_taps $tap_master 30.0 $reports/place_taps.rpt
 flow_check_supply $reports/place_supply.rpt
 flow_check_constraints $reports/place_constraints.rpt
 puts "placement took [expr {[clock seconds] - $start}] s"
-flow_write_stage placed
-write_verilog -remove_cells [list $tap_master] $build/placed.v
 
 # TIMING
 estimate_parasitics -placement
@@ -42,3 +40,20 @@ flow_check_constraints $reports/place_mbist_constraints.rpt
 estimate_parasitics -placement
 flow_report_timing mbist $reports/place_mbist
 flow_report_cells $reports/place_cells.rpt
+
+# SPARES
+# After stitching and the constraint checks, so that the chains and the checks see the
+# logic alone.
+source $flow_dir/lib/spares.tcl
+lassign [spares_insert $spare_mix $spare_tie $spare_ties \
+  [get_full_name [get_nets -of_objects [get_ports clk]]] $spare_share $spare_reach $spare_dense $spare_dense_weight] \
+  clusters spares logic largest
+puts [format "spares: %d clusters, %d cells beside %d logic cells, every register within %.1f um" \
+  $clusters $spares $logic $largest]
+global_connect
+detailed_placement
+check_placement -verbose
+flow_check_taps $tap_master 30.0 $reports/place_taps.rpt
+flow_check_supply $reports/place_supply.rpt
+flow_write_stage placed
+write_verilog -remove_cells [list $tap_master] $build/placed.v

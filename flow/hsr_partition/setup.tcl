@@ -48,6 +48,29 @@ set strap_keepout 0.6               ;# signal pins stay this far from a strap pa
 set m6_offset 2.7
 set m6_pitch 10.8
 
+# SPARES
+# Clusters of about 1% of the cells, within reach of every register and gathered
+# beside the directory, page reader and merge.
+set spare_mix {
+  inv INVx2_ASAP7_75t_R 3
+  nand2 NAND2x1_ASAP7_75t_R 3
+  nor2 NOR2x1_ASAP7_75t_R 3
+  aoi21 AOI21x1_ASAP7_75t_R 2
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 2
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 2
+  buf2 BUFx2_ASAP7_75t_R 2
+  buf4 BUFx4_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_ties 3                    ;# tie cells a cluster, about 16 inputs each
+set spare_share 0.01                ;# of the logic cells
+set spare_reach 36.0                ;# um, 40 less what legalization may move a cluster
+set spare_dense {u_directory u_page_reader u_sort_merge.u_merge}
+set spare_dense_weight 3.0
+
 # REPAIR
 # Routing and extraction moved fast-corner hold by up to 6 ps after the tree, so hold is
 # repaired with this margin (ps).

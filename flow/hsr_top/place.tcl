@@ -328,6 +328,22 @@ foreach line [split [exec cat $reports/place_constraints.rpt] "\n"] {
 if {[llength $problems] > 0} {
   error "constraint check: [join $problems {; }]"
 }
+
+# SPARES
+# After stitching and the constraint check, so that the chains and the check see the
+# logic alone.
+source $flow_dir/lib/spares.tcl
+lassign [spares_insert $spare_mix $spare_tie $spare_ties \
+  [get_full_name [get_nets -of_objects [get_ports clk]]] $spare_share $spare_reach $spare_dense $spare_dense_weight \
+  $spare_dense $spare_anchor_reach] \
+  clusters spares logic largest
+puts [format "spares: %d clusters, %d cells beside %d logic cells, every register within %.1f um" \
+  $clusters $spares $logic $largest]
+global_connect
+detailed_placement
+check_placement -verbose
+flow_check_taps $tap_master 30.0 $reports/place_taps.rpt
+flow_check_supply $reports/place_supply.rpt
 flow_write_stage placed
 
 # TIMING

@@ -9,7 +9,7 @@ PARTITION_FAST_LIB ?= $(P)/hsr_partition_ff.lib
 PARTITION_LIBS := SS $(PARTITION_LIB) TT $(P)/hsr_partition_tt.lib FF $(PARTITION_FAST_LIB)
 PARTITION_GDS ?= $(P)/final.gds
 
-top_flow := flow/lib/flow.tcl flow/hsr_top/setup.tcl
+top_flow := flow/lib/flow.tcl flow/lib/spares.tcl flow/hsr_top/setup.tcl
 top_kit := $(TECH_LEF) $(SC_LEFS) $(call cell_libs,SS) $(PARTITION_LEF) $(PARTITION_LIB)
 top_route_flow := $(top_flow) $(FLOW_TOOL_SETTINGS)
 top_route_kit := $(top_kit) $(call cell_libs,FF) $(PARTITION_FAST_LIB) $(PLATFORM_DIR)/setRC.tcl
@@ -151,7 +151,7 @@ $(T)/final.gds: $(T)/final.def $(KLAYOUT_TECH) $(CELL_GDS) $(PARTITION_GDS) flow
 # FLOORPLAN CHECK
 check_floorplan = python3 scripts/check_floorplan.py --tech-lef $(TECH_LEF) \
   $(foreach lef,$(SC_LEFS) $(MACRO_LEFS),--lef $(lef)) --partition-lef $(1) \
-  --top-def $(2) --partition-def $(3) --top-settings $(4) --partition-settings $(5)
+  --top-def $(2) --partition-def $(3) --top-settings $(4) --partition-settings $(5) $(6)
 
 hsr_top-check: $(T)/placed.def $(P)/placed.def $(PARTITION_LEF)
 	$(call check_floorplan,$(PARTITION_LEF),$(T)/placed.def,$(P)/placed.def,flow/hsr_top/setup.tcl,flow/hsr_partition/setup.tcl)
@@ -160,11 +160,14 @@ hsr_top-check: $(T)/placed.def $(P)/placed.def $(PARTITION_LEF)
 # its expected list names, so that a crash or a missing input is not taken for
 # the planned failure.
 CHECK_CASES := tests/cases/check_floorplan
+# The cases hold one or two spare clusters beside a few dozen logic cells, so their spare
+# share is far above a layout's.
+CHECK_CASE_OPTIONS := --spare-share 100 200
 hsr_top-check-selftest:
 	@mkdir -p $(T)
-	@$(call check_floorplan,$(CHECK_CASES)/partition.lef,$(CHECK_CASES)/good_top.def,$(CHECK_CASES)/good_partition.def,$(CHECK_CASES)/good_settings.tcl,$(CHECK_CASES)/good_settings.tcl) \
+	@$(call check_floorplan,$(CHECK_CASES)/partition.lef,$(CHECK_CASES)/good_top.def,$(CHECK_CASES)/good_partition.def,$(CHECK_CASES)/good_settings.tcl,$(CHECK_CASES)/good_settings.tcl,$(CHECK_CASE_OPTIONS)) \
 	  > $(T)/check_good.log 2>&1 || { cat $(T)/check_good.log; echo "good case failed"; exit 1; }
-	@! $(call check_floorplan,$(CHECK_CASES)/bad_partition.lef,$(CHECK_CASES)/bad_top.def,$(CHECK_CASES)/bad_partition.def,$(CHECK_CASES)/bad_top_settings.tcl,$(CHECK_CASES)/good_settings.tcl) \
+	@! $(call check_floorplan,$(CHECK_CASES)/bad_partition.lef,$(CHECK_CASES)/bad_top.def,$(CHECK_CASES)/bad_partition.def,$(CHECK_CASES)/bad_top_settings.tcl,$(CHECK_CASES)/good_settings.tcl,$(CHECK_CASE_OPTIONS)) \
 	  > $(T)/check_bad.log 2>&1 || { cat $(T)/check_bad.log; echo "bad case passed"; exit 1; }
 	@sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(T)/check_bad.log | diff $(CHECK_CASES)/bad_failures.txt - \
 	  || { cat $(T)/check_bad.log; echo "bad case failed on other checks than planned"; exit 1; }

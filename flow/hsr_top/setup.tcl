@@ -79,6 +79,33 @@ set port_buffer BUFx2_ASAP7_75t_R
 set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
 
+# SPARES
+# As in the partition, along the spine and gathered beside the register block, flush
+# control, spine control and warp arbiter.
+set spare_mix {
+  inv INVx2_ASAP7_75t_R 3
+  nand2 NAND2x1_ASAP7_75t_R 3
+  nor2 NOR2x1_ASAP7_75t_R 3
+  aoi21 AOI21x1_ASAP7_75t_R 2
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 2
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 2
+  buf2 BUFx2_ASAP7_75t_R 2
+  buf4 BUFx4_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_ties 3                    ;# tie cells a cluster, about 16 inputs each
+set spare_share 0.01                ;# of the logic cells
+set spare_reach 36.0                ;# um, 40 less what legalization may move a cluster
+set spare_dense {u_register_block u_flush_control u_spine_control u_warp_arbiter}
+set spare_dense_weight 3.0
+# These units hold a few hundred of the top's 8,600 registers, so weighting alone left the
+# register block with one cluster 20 um from its counters' centre. Each also gets a cluster
+# at the centre of its registers unless one is already that close.
+set spare_anchor_reach 10.0         ;# um
+
 # PLACEMENT
 set place_density 0.6
 

@@ -1,4 +1,6 @@
 VERSION 5.8 ;
+# Spare faults: spare_00_nand2_2 has the wrong master, spare_00_buf4_0 stands 15.5 um
+# from its cluster centre and spare_00_inv_0 drives net spare_leak.
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN hsr_partition ;
@@ -44,7 +46,7 @@ ROW core_36 asap7sc7p5t 21600 10260 N DO 1400 BY 1 STEP 54 0 ;
 ROW core_37 asap7sc7p5t 21600 10530 FS DO 1400 BY 1 STEP 54 0 ;
 ROW core_38 asap7sc7p5t 21600 10800 N DO 1400 BY 1 STEP 54 0 ;
 ROW core_39 asap7sc7p5t 21600 11070 FS DO 1400 BY 1 STEP 54 0 ;
-COMPONENTS 14 ;
+COMPONENTS 39 ;
     - u_sram_west fakeram_256x128 + FIXED ( 0 3000 ) FN + HALO 2160 1080 2160 1080 ;
     - u_sram_east fakeram_256x128 + FIXED ( 103280 3000 ) FN + HALO 2160 1080 2160 1080 ;
     - chain_0_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 40000 1080 ) N ;
@@ -59,8 +61,33 @@ COMPONENTS 14 ;
     - chain_3_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 46000 1080 ) N ;
     - chain_3_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 46000 1620 ) N ;
     - scan_out_buffer_3 BUFx2_ASAP7_75t_R + PLACED ( 47000 2160 ) N ;
+    - spare_00_inv_0 INVx2_ASAP7_75t_R + PLACED ( 48000 2700 ) N ;
+    - spare_00_inv_1 INVx2_ASAP7_75t_R + PLACED ( 48270 2700 ) N ;
+    - spare_00_inv_2 INVx2_ASAP7_75t_R + PLACED ( 48540 2700 ) N ;
+    - spare_00_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 48810 2700 ) N ;
+    - spare_00_nand2_1 NAND2x1_ASAP7_75t_R + PLACED ( 49188 2700 ) N ;
+    - spare_00_nand2_2 NAND2xp5_ASAP7_75t_R + PLACED ( 49566 2700 ) N ;
+    - spare_00_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 49944 2700 ) N ;
+    - spare_00_nor2_1 NOR2x1_ASAP7_75t_R + PLACED ( 50322 2700 ) N ;
+    - spare_00_nor2_2 NOR2x1_ASAP7_75t_R + PLACED ( 50700 2700 ) N ;
+    - spare_00_aoi21_0 AOI21x1_ASAP7_75t_R + PLACED ( 51078 2700 ) N ;
+    - spare_00_aoi21_1 AOI21x1_ASAP7_75t_R + PLACED ( 51564 2700 ) N ;
+    - spare_00_aoi22_0 AOI22x1_ASAP7_75t_R + PLACED ( 52050 2700 ) N ;
+    - spare_00_oai21_0 OAI21x1_ASAP7_75t_R + PLACED ( 48000 2970 ) FS ;
+    - spare_00_oai21_1 OAI21x1_ASAP7_75t_R + PLACED ( 48486 2970 ) FS ;
+    - spare_00_oai22_0 OAI22x1_ASAP7_75t_R + PLACED ( 48972 2970 ) FS ;
+    - spare_00_xor2_0 XOR2x1_ASAP7_75t_R + PLACED ( 49566 2970 ) FS ;
+    - spare_00_xor2_1 XOR2x1_ASAP7_75t_R + PLACED ( 50268 2970 ) FS ;
+    - spare_00_buf2_0 BUFx2_ASAP7_75t_R + PLACED ( 50970 2970 ) FS ;
+    - spare_00_buf2_1 BUFx2_ASAP7_75t_R + PLACED ( 51294 2970 ) FS ;
+    - spare_00_buf4_0 BUFx4_ASAP7_75t_R + PLACED ( 66000 2970 ) FS ;
+    - spare_00_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 48000 3240 ) N ;
+    - spare_00_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 49404 3240 ) N ;
+    - spare_00_tie_0 TIELOx1_ASAP7_75t_R + PLACED ( 50808 3240 ) N ;
+    - spare_00_tie_1 TIELOx1_ASAP7_75t_R + PLACED ( 51024 3240 ) N ;
+    - spare_00_tie_2 TIELOx1_ASAP7_75t_R + PLACED ( 51240 3240 ) N ;
 END COMPONENTS
-PINS 8 ;
+PINS 9 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -93,8 +120,12 @@ PINS 8 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( 47000 0 ) N ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 60000 0 ) N ;
 END PINS
-NETS 16 ;
+NETS 21 ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain_0_flop_0 SI ) + USE SIGNAL ;
     - chain_0_q0 ( chain_0_flop_0 QN ) ( chain_0_flop_1 SI ) + USE SIGNAL ;
     - chain_0_q1 ( chain_0_flop_1 QN ) ( scan_out_buffer_0 A ) + USE SIGNAL ;
@@ -111,5 +142,10 @@ NETS 16 ;
     - chain_3_q0 ( chain_3_flop_0 QN ) ( chain_3_flop_1 SI ) + USE SIGNAL ;
     - chain_3_q1 ( chain_3_flop_1 QN ) ( scan_out_buffer_3 A ) + USE SIGNAL ;
     - scan_out[0] ( scan_out_buffer_3 Y ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - spare_00_tie_0 ( spare_00_tie_0 L ) ( spare_00_inv_0 A ) ( spare_00_nand2_0 A ) ( spare_00_nand2_1 B ) ( spare_00_nor2_0 A ) ( spare_00_nor2_1 B ) ( spare_00_aoi21_0 A1 ) ( spare_00_aoi21_1 A1 ) ( spare_00_aoi22_0 A1 ) ( spare_00_aoi22_0 B2 ) ( spare_00_oai21_0 B ) ( spare_00_oai21_1 B ) ( spare_00_oai22_0 B1 ) ( spare_00_xor2_0 B ) ( spare_00_buf2_0 A ) ( spare_00_flop_0 D ) ( spare_00_flop_1 D ) + USE SIGNAL ;
+    - spare_00_tie_1 ( spare_00_tie_1 L ) ( spare_00_inv_1 A ) ( spare_00_nand2_0 B ) ( spare_00_nand2_2 A ) ( spare_00_nor2_0 B ) ( spare_00_nor2_2 A ) ( spare_00_aoi21_0 A2 ) ( spare_00_aoi21_1 A2 ) ( spare_00_aoi22_0 A2 ) ( spare_00_oai21_0 A1 ) ( spare_00_oai21_1 A1 ) ( spare_00_oai22_0 A1 ) ( spare_00_oai22_0 B2 ) ( spare_00_xor2_1 A ) ( spare_00_buf2_1 A ) ( spare_00_flop_0 SE ) ( spare_00_flop_1 SE ) + USE SIGNAL ;
+    - spare_00_tie_2 ( spare_00_tie_2 L ) ( spare_00_inv_2 A ) ( spare_00_nand2_1 A ) ( spare_00_nand2_2 B ) ( spare_00_nor2_1 A ) ( spare_00_nor2_2 B ) ( spare_00_aoi21_0 B ) ( spare_00_aoi21_1 B ) ( spare_00_aoi22_0 B1 ) ( spare_00_oai21_0 A2 ) ( spare_00_oai21_1 A2 ) ( spare_00_oai22_0 A2 ) ( spare_00_xor2_0 A ) ( spare_00_xor2_1 B ) ( spare_00_buf4_0 A ) ( spare_00_flop_0 SI ) ( spare_00_flop_1 SI ) + USE SIGNAL ;
+    - spare_leak ( spare_00_inv_0 Y ) ( chain_0_flop_0 D ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( chain_0_flop_0 CLK ) ( chain_0_flop_1 CLK ) ( chain_1_flop_0 CLK ) ( chain_1_flop_1 CLK ) ( chain_2_flop_0 CLK ) ( chain_2_flop_1 CLK ) ( chain_3_flop_0 CLK ) ( chain_3_flop_1 CLK ) ( spare_00_flop_0 CLK ) ( spare_00_flop_1 CLK ) + USE CLOCK ;
 END NETS
 END DESIGN

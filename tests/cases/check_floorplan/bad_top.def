@@ -1,4 +1,6 @@
 VERSION 5.8 ;
+# Spare faults: three clusters put the share above the case's range, cluster 01 stands
+# too far west for the registers at x = 207 um and spare_00_flop_1 is clocked by a tie.
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN hsr_top ;
@@ -42,7 +44,7 @@ ROW spine_34 asap7sc7p5t 0 31320 N DO 5629 BY 1 STEP 54 0 ;
 ROW spine_35 asap7sc7p5t 0 31590 FS DO 5629 BY 1 STEP 54 0 ;
 ROW spine_36 asap7sc7p5t 0 31860 N DO 5629 BY 1 STEP 54 0 ;
 ROW channel_0 asap7sc7p5t 200540 2700 N DO 100 BY 1 STEP 54 0 ;
-COMPONENTS 40 ;
+COMPONENTS 115 ;
     - u_partition_0 hsr_partition + FIXED ( 0 33210 ) N ;
     - u_partition_1 hsr_partition + FIXED ( 70000 33210 ) N ;
     - u_partition_2 hsr_partition + FIXED ( 140000 33210 ) FN ;
@@ -83,8 +85,83 @@ COMPONENTS 40 ;
     - scan_flop_29 SDFHx1_ASAP7_75t_R + PLACED ( 207000 25110 ) N ;
     - scan_flop_30 SDFHx1_ASAP7_75t_R + PLACED ( 207000 25380 ) N ;
     - scan_flop_31 SDFHx1_ASAP7_75t_R + PLACED ( 207000 25650 ) N ;
+    - spare_00_inv_0 INVx2_ASAP7_75t_R + PLACED ( 100000 26460 ) N ;
+    - spare_00_inv_1 INVx2_ASAP7_75t_R + PLACED ( 100270 26460 ) N ;
+    - spare_00_inv_2 INVx2_ASAP7_75t_R + PLACED ( 100540 26460 ) N ;
+    - spare_00_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 100810 26460 ) N ;
+    - spare_00_nand2_1 NAND2x1_ASAP7_75t_R + PLACED ( 101188 26460 ) N ;
+    - spare_00_nand2_2 NAND2x1_ASAP7_75t_R + PLACED ( 101566 26460 ) N ;
+    - spare_00_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 101944 26460 ) N ;
+    - spare_00_nor2_1 NOR2x1_ASAP7_75t_R + PLACED ( 102322 26460 ) N ;
+    - spare_00_nor2_2 NOR2x1_ASAP7_75t_R + PLACED ( 102700 26460 ) N ;
+    - spare_00_aoi21_0 AOI21x1_ASAP7_75t_R + PLACED ( 103078 26460 ) N ;
+    - spare_00_aoi21_1 AOI21x1_ASAP7_75t_R + PLACED ( 103564 26460 ) N ;
+    - spare_00_aoi22_0 AOI22x1_ASAP7_75t_R + PLACED ( 104050 26460 ) N ;
+    - spare_00_oai21_0 OAI21x1_ASAP7_75t_R + PLACED ( 100000 26730 ) FS ;
+    - spare_00_oai21_1 OAI21x1_ASAP7_75t_R + PLACED ( 100486 26730 ) FS ;
+    - spare_00_oai22_0 OAI22x1_ASAP7_75t_R + PLACED ( 100972 26730 ) FS ;
+    - spare_00_xor2_0 XOR2x1_ASAP7_75t_R + PLACED ( 101566 26730 ) FS ;
+    - spare_00_xor2_1 XOR2x1_ASAP7_75t_R + PLACED ( 102268 26730 ) FS ;
+    - spare_00_buf2_0 BUFx2_ASAP7_75t_R + PLACED ( 102970 26730 ) FS ;
+    - spare_00_buf2_1 BUFx2_ASAP7_75t_R + PLACED ( 103294 26730 ) FS ;
+    - spare_00_buf4_0 BUFx4_ASAP7_75t_R + PLACED ( 103618 26730 ) FS ;
+    - spare_00_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 100000 27000 ) N ;
+    - spare_00_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 101404 27000 ) N ;
+    - spare_00_tie_0 TIELOx1_ASAP7_75t_R + PLACED ( 102808 27000 ) N ;
+    - spare_00_tie_1 TIELOx1_ASAP7_75t_R + PLACED ( 103024 27000 ) N ;
+    - spare_00_tie_2 TIELOx1_ASAP7_75t_R + PLACED ( 103240 27000 ) N ;
+    - spare_01_inv_0 INVx2_ASAP7_75t_R + PLACED ( 160000 26460 ) N ;
+    - spare_01_inv_1 INVx2_ASAP7_75t_R + PLACED ( 160270 26460 ) N ;
+    - spare_01_inv_2 INVx2_ASAP7_75t_R + PLACED ( 160540 26460 ) N ;
+    - spare_01_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 160810 26460 ) N ;
+    - spare_01_nand2_1 NAND2x1_ASAP7_75t_R + PLACED ( 161188 26460 ) N ;
+    - spare_01_nand2_2 NAND2x1_ASAP7_75t_R + PLACED ( 161566 26460 ) N ;
+    - spare_01_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 161944 26460 ) N ;
+    - spare_01_nor2_1 NOR2x1_ASAP7_75t_R + PLACED ( 162322 26460 ) N ;
+    - spare_01_nor2_2 NOR2x1_ASAP7_75t_R + PLACED ( 162700 26460 ) N ;
+    - spare_01_aoi21_0 AOI21x1_ASAP7_75t_R + PLACED ( 163078 26460 ) N ;
+    - spare_01_aoi21_1 AOI21x1_ASAP7_75t_R + PLACED ( 163564 26460 ) N ;
+    - spare_01_aoi22_0 AOI22x1_ASAP7_75t_R + PLACED ( 164050 26460 ) N ;
+    - spare_01_oai21_0 OAI21x1_ASAP7_75t_R + PLACED ( 160000 26730 ) FS ;
+    - spare_01_oai21_1 OAI21x1_ASAP7_75t_R + PLACED ( 160486 26730 ) FS ;
+    - spare_01_oai22_0 OAI22x1_ASAP7_75t_R + PLACED ( 160972 26730 ) FS ;
+    - spare_01_xor2_0 XOR2x1_ASAP7_75t_R + PLACED ( 161566 26730 ) FS ;
+    - spare_01_xor2_1 XOR2x1_ASAP7_75t_R + PLACED ( 162268 26730 ) FS ;
+    - spare_01_buf2_0 BUFx2_ASAP7_75t_R + PLACED ( 162970 26730 ) FS ;
+    - spare_01_buf2_1 BUFx2_ASAP7_75t_R + PLACED ( 163294 26730 ) FS ;
+    - spare_01_buf4_0 BUFx4_ASAP7_75t_R + PLACED ( 163618 26730 ) FS ;
+    - spare_01_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 160000 27000 ) N ;
+    - spare_01_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 161404 27000 ) N ;
+    - spare_01_tie_0 TIELOx1_ASAP7_75t_R + PLACED ( 162808 27000 ) N ;
+    - spare_01_tie_1 TIELOx1_ASAP7_75t_R + PLACED ( 163024 27000 ) N ;
+    - spare_01_tie_2 TIELOx1_ASAP7_75t_R + PLACED ( 163240 27000 ) N ;
+    - spare_02_inv_0 INVx2_ASAP7_75t_R + PLACED ( 20000 26460 ) N ;
+    - spare_02_inv_1 INVx2_ASAP7_75t_R + PLACED ( 20270 26460 ) N ;
+    - spare_02_inv_2 INVx2_ASAP7_75t_R + PLACED ( 20540 26460 ) N ;
+    - spare_02_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 20810 26460 ) N ;
+    - spare_02_nand2_1 NAND2x1_ASAP7_75t_R + PLACED ( 21188 26460 ) N ;
+    - spare_02_nand2_2 NAND2x1_ASAP7_75t_R + PLACED ( 21566 26460 ) N ;
+    - spare_02_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 21944 26460 ) N ;
+    - spare_02_nor2_1 NOR2x1_ASAP7_75t_R + PLACED ( 22322 26460 ) N ;
+    - spare_02_nor2_2 NOR2x1_ASAP7_75t_R + PLACED ( 22700 26460 ) N ;
+    - spare_02_aoi21_0 AOI21x1_ASAP7_75t_R + PLACED ( 23078 26460 ) N ;
+    - spare_02_aoi21_1 AOI21x1_ASAP7_75t_R + PLACED ( 23564 26460 ) N ;
+    - spare_02_aoi22_0 AOI22x1_ASAP7_75t_R + PLACED ( 24050 26460 ) N ;
+    - spare_02_oai21_0 OAI21x1_ASAP7_75t_R + PLACED ( 20000 26730 ) FS ;
+    - spare_02_oai21_1 OAI21x1_ASAP7_75t_R + PLACED ( 20486 26730 ) FS ;
+    - spare_02_oai22_0 OAI22x1_ASAP7_75t_R + PLACED ( 20972 26730 ) FS ;
+    - spare_02_xor2_0 XOR2x1_ASAP7_75t_R + PLACED ( 21566 26730 ) FS ;
+    - spare_02_xor2_1 XOR2x1_ASAP7_75t_R + PLACED ( 22268 26730 ) FS ;
+    - spare_02_buf2_0 BUFx2_ASAP7_75t_R + PLACED ( 22970 26730 ) FS ;
+    - spare_02_buf2_1 BUFx2_ASAP7_75t_R + PLACED ( 23294 26730 ) FS ;
+    - spare_02_buf4_0 BUFx4_ASAP7_75t_R + PLACED ( 23618 26730 ) FS ;
+    - spare_02_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 20000 27000 ) N ;
+    - spare_02_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 21404 27000 ) N ;
+    - spare_02_tie_0 TIELOx1_ASAP7_75t_R + PLACED ( 22808 27000 ) N ;
+    - spare_02_tie_1 TIELOx1_ASAP7_75t_R + PLACED ( 23024 27000 ) N ;
+    - spare_02_tie_2 TIELOx1_ASAP7_75t_R + PLACED ( 23240 27000 ) N ;
 END COMPONENTS
-PINS 64 ;
+PINS 65 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -341,6 +418,10 @@ PINS 64 ;
       + PORT
         + LAYER M8 ( -12 -42 ) ( 12 42 )
         + PLACED ( 207720 0 ) N ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 135000 54270 ) N ;
 END PINS
 BLOCKAGES 7 ;
     - PLACEMENT + COMPONENT u_partition_0 RECT ( 0 32130 ) ( 61080 54270 ) ;
@@ -351,7 +432,7 @@ BLOCKAGES 7 ;
     - PLACEMENT + COMPONENT u_partition_5 RECT ( 68920 0 ) ( 131080 22140 ) ;
     - PLACEMENT + COMPONENT u_partition_7 RECT ( 212920 0 ) ( 275080 22140 ) ;
 END BLOCKAGES
-NETS 96 ;
+NETS 106 ;
     - scan_in[0] ( PIN scan_in[0] ) ( scan_flop_0 SI ) + USE SIGNAL ;
     - scan_q_0 ( scan_flop_0 QN ) ( u_partition_0 scan_in[0] ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_partition_0 scan_out[0] ) + USE SIGNAL ;
@@ -448,5 +529,15 @@ NETS 96 ;
     - scan_in[31] ( PIN scan_in[31] ) ( scan_flop_31 SI ) + USE SIGNAL ;
     - scan_q_31 ( scan_flop_31 QN ) ( u_partition_7 scan_in[3] ) + USE SIGNAL ;
     - scan_out[31] ( PIN scan_out[31] ) ( u_partition_7 scan_out[3] ) + USE SIGNAL ;
+    - spare_00_tie_0 ( spare_00_tie_0 L ) ( spare_00_inv_0 A ) ( spare_00_nand2_0 A ) ( spare_00_nand2_1 B ) ( spare_00_nor2_0 A ) ( spare_00_nor2_1 B ) ( spare_00_aoi21_0 A1 ) ( spare_00_aoi21_1 A1 ) ( spare_00_aoi22_0 A1 ) ( spare_00_aoi22_0 B2 ) ( spare_00_oai21_0 B ) ( spare_00_oai21_1 B ) ( spare_00_oai22_0 B1 ) ( spare_00_xor2_0 B ) ( spare_00_buf2_0 A ) ( spare_00_flop_0 D ) ( spare_00_flop_1 D ) ( spare_00_flop_1 CLK ) + USE SIGNAL ;
+    - spare_00_tie_1 ( spare_00_tie_1 L ) ( spare_00_inv_1 A ) ( spare_00_nand2_0 B ) ( spare_00_nand2_2 A ) ( spare_00_nor2_0 B ) ( spare_00_nor2_2 A ) ( spare_00_aoi21_0 A2 ) ( spare_00_aoi21_1 A2 ) ( spare_00_aoi22_0 A2 ) ( spare_00_oai21_0 A1 ) ( spare_00_oai21_1 A1 ) ( spare_00_oai22_0 A1 ) ( spare_00_oai22_0 B2 ) ( spare_00_xor2_1 A ) ( spare_00_buf2_1 A ) ( spare_00_flop_0 SE ) ( spare_00_flop_1 SE ) + USE SIGNAL ;
+    - spare_00_tie_2 ( spare_00_tie_2 L ) ( spare_00_inv_2 A ) ( spare_00_nand2_1 A ) ( spare_00_nand2_2 B ) ( spare_00_nor2_1 A ) ( spare_00_nor2_2 B ) ( spare_00_aoi21_0 B ) ( spare_00_aoi21_1 B ) ( spare_00_aoi22_0 B1 ) ( spare_00_oai21_0 A2 ) ( spare_00_oai21_1 A2 ) ( spare_00_oai22_0 A2 ) ( spare_00_xor2_0 A ) ( spare_00_xor2_1 B ) ( spare_00_buf4_0 A ) ( spare_00_flop_0 SI ) ( spare_00_flop_1 SI ) + USE SIGNAL ;
+    - spare_01_tie_0 ( spare_01_tie_0 L ) ( spare_01_inv_0 A ) ( spare_01_nand2_0 A ) ( spare_01_nand2_1 B ) ( spare_01_nor2_0 A ) ( spare_01_nor2_1 B ) ( spare_01_aoi21_0 A1 ) ( spare_01_aoi21_1 A1 ) ( spare_01_aoi22_0 A1 ) ( spare_01_aoi22_0 B2 ) ( spare_01_oai21_0 B ) ( spare_01_oai21_1 B ) ( spare_01_oai22_0 B1 ) ( spare_01_xor2_0 B ) ( spare_01_buf2_0 A ) ( spare_01_flop_0 D ) ( spare_01_flop_1 D ) + USE SIGNAL ;
+    - spare_01_tie_1 ( spare_01_tie_1 L ) ( spare_01_inv_1 A ) ( spare_01_nand2_0 B ) ( spare_01_nand2_2 A ) ( spare_01_nor2_0 B ) ( spare_01_nor2_2 A ) ( spare_01_aoi21_0 A2 ) ( spare_01_aoi21_1 A2 ) ( spare_01_aoi22_0 A2 ) ( spare_01_oai21_0 A1 ) ( spare_01_oai21_1 A1 ) ( spare_01_oai22_0 A1 ) ( spare_01_oai22_0 B2 ) ( spare_01_xor2_1 A ) ( spare_01_buf2_1 A ) ( spare_01_flop_0 SE ) ( spare_01_flop_1 SE ) + USE SIGNAL ;
+    - spare_01_tie_2 ( spare_01_tie_2 L ) ( spare_01_inv_2 A ) ( spare_01_nand2_1 A ) ( spare_01_nand2_2 B ) ( spare_01_nor2_1 A ) ( spare_01_nor2_2 B ) ( spare_01_aoi21_0 B ) ( spare_01_aoi21_1 B ) ( spare_01_aoi22_0 B1 ) ( spare_01_oai21_0 A2 ) ( spare_01_oai21_1 A2 ) ( spare_01_oai22_0 A2 ) ( spare_01_xor2_0 A ) ( spare_01_xor2_1 B ) ( spare_01_buf4_0 A ) ( spare_01_flop_0 SI ) ( spare_01_flop_1 SI ) + USE SIGNAL ;
+    - spare_02_tie_0 ( spare_02_tie_0 L ) ( spare_02_inv_0 A ) ( spare_02_nand2_0 A ) ( spare_02_nand2_1 B ) ( spare_02_nor2_0 A ) ( spare_02_nor2_1 B ) ( spare_02_aoi21_0 A1 ) ( spare_02_aoi21_1 A1 ) ( spare_02_aoi22_0 A1 ) ( spare_02_aoi22_0 B2 ) ( spare_02_oai21_0 B ) ( spare_02_oai21_1 B ) ( spare_02_oai22_0 B1 ) ( spare_02_xor2_0 B ) ( spare_02_buf2_0 A ) ( spare_02_flop_0 D ) ( spare_02_flop_1 D ) + USE SIGNAL ;
+    - spare_02_tie_1 ( spare_02_tie_1 L ) ( spare_02_inv_1 A ) ( spare_02_nand2_0 B ) ( spare_02_nand2_2 A ) ( spare_02_nor2_0 B ) ( spare_02_nor2_2 A ) ( spare_02_aoi21_0 A2 ) ( spare_02_aoi21_1 A2 ) ( spare_02_aoi22_0 A2 ) ( spare_02_oai21_0 A1 ) ( spare_02_oai21_1 A1 ) ( spare_02_oai22_0 A1 ) ( spare_02_oai22_0 B2 ) ( spare_02_xor2_1 A ) ( spare_02_buf2_1 A ) ( spare_02_flop_0 SE ) ( spare_02_flop_1 SE ) + USE SIGNAL ;
+    - spare_02_tie_2 ( spare_02_tie_2 L ) ( spare_02_inv_2 A ) ( spare_02_nand2_1 A ) ( spare_02_nand2_2 B ) ( spare_02_nor2_1 A ) ( spare_02_nor2_2 B ) ( spare_02_aoi21_0 B ) ( spare_02_aoi21_1 B ) ( spare_02_aoi22_0 B1 ) ( spare_02_oai21_0 A2 ) ( spare_02_oai21_1 A2 ) ( spare_02_oai22_0 A2 ) ( spare_02_xor2_0 A ) ( spare_02_xor2_1 B ) ( spare_02_buf4_0 A ) ( spare_02_flop_0 SI ) ( spare_02_flop_1 SI ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( scan_flop_0 CLK ) ( scan_flop_1 CLK ) ( scan_flop_2 CLK ) ( scan_flop_3 CLK ) ( scan_flop_4 CLK ) ( scan_flop_5 CLK ) ( scan_flop_6 CLK ) ( scan_flop_7 CLK ) ( scan_flop_8 CLK ) ( scan_flop_9 CLK ) ( scan_flop_10 CLK ) ( scan_flop_11 CLK ) ( scan_flop_12 CLK ) ( scan_flop_13 CLK ) ( scan_flop_14 CLK ) ( scan_flop_15 CLK ) ( scan_flop_16 CLK ) ( scan_flop_17 CLK ) ( scan_flop_18 CLK ) ( scan_flop_19 CLK ) ( scan_flop_20 CLK ) ( scan_flop_21 CLK ) ( scan_flop_22 CLK ) ( scan_flop_23 CLK ) ( scan_flop_24 CLK ) ( scan_flop_25 CLK ) ( scan_flop_26 CLK ) ( scan_flop_27 CLK ) ( scan_flop_28 CLK ) ( scan_flop_29 CLK ) ( scan_flop_30 CLK ) ( scan_flop_31 CLK ) ( spare_00_flop_0 CLK ) ( spare_01_flop_0 CLK ) ( spare_01_flop_1 CLK ) ( spare_02_flop_0 CLK ) ( spare_02_flop_1 CLK ) + USE CLOCK ;
 END NETS
 END DESIGN

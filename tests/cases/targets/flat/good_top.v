@@ -9,7 +9,9 @@ module hsr_top (clk, in, out);
   wire middle;
   wire last;
   wire capture_n;
+  wire spare_00_tie_0;
   BUFx4_ASAP7_75t_R u_clock (.A(clk), .Y(clk_root));
+  TIELOx1_ASAP7_75t_R spare_00_tie_0 (.L(spare_00_tie_0));
   DFFHQNx1_ASAP7_75t_R r_launch (.CLK(clk_root), .D(in), .QN(launch_n));
   INVx1_ASAP7_75t_R u_launch (.A(launch_n), .Y(launch));
   hsr_partition u_partition_0 (.clk(clk_root), .d(launch), .q(middle));
@@ -17,4 +19,5 @@ module hsr_top (clk, in, out);
   DFFHQNx1_ASAP7_75t_R r_capture (.CLK(clk_root), .D(last), .QN(capture_n));
   INVx1_ASAP7_75t_R u_capture (.A(capture_n), .Y(out));
   BUFx4_ASAP7_75t_R u_clock_late (.A(clk_root), .Y(clk_late));
+  SDFHx1_ASAP7_75t_R spare_00_flop_0 (.CLK(clk_root), .D(spare_00_tie_0), .SE(spare_00_tie_0), .SI(spare_00_tie_0));
 endmodule
