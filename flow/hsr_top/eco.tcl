@@ -82,17 +82,27 @@ while {$found} {
 puts "dangling buffers removed: $dangling"
 
 # HOLD REPAIR
-# A margin just under zero keeps the repair to the ends that miss. A positive one also
-# pads every end that meets hold narrowly. On the routed top the 24 misses took 30
-# buffers this way and ended at 9.0 ps or more, where margins of 5 and 10 ps took
-# 1,689 and 2,967 buffers.
+# A small margin keeps the repair to the ends that miss or nearly miss. On the routed top
+# the 24 misses took 30 buffers at a margin of -0.1 ps and ended at 9.0 ps or more, where
+# margins of 5 and 10 ps took 1,689 and 2,967 buffers. With the spares in the base (T14) a
+# margin of -0.1 ps left one end at -0.1 ps after the second round, so the margin is 1 ps.
 set start [clock seconds]
-set hold_margin -0.1
+set hold_margin 1.0
+
+# SETUP REPAIR
+# Hold buffers that the tree stage put in front of an early-clocked register can leave a
+# path a fraction of a picosecond short at SS on the routed wires (T14: 0.5 ps, four hold
+# buffers ahead of u_warp_arbiter.pull[4]). The first round repairs setup with a small
+# margin before it repairs hold.
+set setup_margin 5
 
 # Rerouting moves a few hold ends again, which a second round mends.
 set eco_rounds 2
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
+  if {$round == 1} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
   repair_timing -hold -hold_margin $hold_margin
 
   # LEGALIZE
