@@ -152,3 +152,72 @@ during the RTL.
        stages from the centre, so pulls issued in different cycles never meet, and a skid buffer
        per port holds the beats in flight when the port stalls.
      - testbench runs ``backpressure`` and ``workload``
+
+Release 1.2
+-----------
+
+The plan for the spare cells and the first metal-only change was reviewed against the
+requirements, the plan and the project as built. Its first draft changed the reset value of
+``FLUSH_TIMEOUT`` from 1024 to 256 at both levels, which findings M1 and M2 ruled out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The timeout value sits in more registers than the draft named: besides the register block
+       and the partition, each of the spine ingress's four columns and each lane select holds a
+       ``u_timeout`` copy with the same reset constant, so a patch at the named sites leaves copies
+       that disagree after reset.
+     - serious
+     - The change was replaced by clearable counters, which touch the register block's two
+       counters only.
+     - sign-off ``equiv`` of ``hsr_top_counter_eco``: the changed netlist against the patched RTL
+       resynthesized (run SCE1)
+   * - M2
+     - A 256-cycle timeout breaks the sustained workload: its 64 keys give each key a hit every 16
+       cycles, so a page fills in about 512 cycles, and every bucket would close with 16 to 18
+       hits.
+     - serious
+     - The reset-value change was dropped. A write to ``HIT_COUNT`` or ``WARP_COUNT`` clears the
+       counter, which no workload depends on.
+     - the patched testbench, every run including ``workload``, on the patched RTL
+       (``make counter-eco-bench``) and on the changed netlist (sign-off ``gatesim`` of run SCE1)
+   * - M3
+     - Spare flops with tied clocks fail the project's own checks, and the stitcher takes them: it
+       runs after global placement and takes every scan flop, the constraint check stops on the
+       warning of an unclocked register, and the flat timing check fails on a register without a
+       clock arrival.
+     - serious
+     - Spares are inserted after stitching and the constraint checks and before the clock tree,
+       and spare flops take ``clk`` from an ungated leaf, so they are timed and need no exception.
+       The checks that count flops list them by name.
+     - both levels' flows through the clock tree (P11, T14); the scan shift check and the flat
+       timing check, which list the spare flops; the floorplan check's spare items
+   * - M4
+     - A metal-only change cannot add a hold buffer: the frozen base layers allow no added, moved
+       or removed cell, fill included, while the power-virus ECO scripts remove and place fill and
+       add hold buffers, and rerouting can move neighbouring wires and clock trunks on a top with
+       little hold slack at FF.
+     - serious
+     - The changed nets are routed with every other net held as fixed wiring, fill stays in place,
+       and the clusters carry buffers for a hold repair.
+     - sign-off ``frozen`` (base layers, pins, outline) and ``slack`` at FF of run SCE1
+   * - M5
+     - The change's sign-off would test the unpatched sources, because the design file names
+       ``rtl/`` and the locked bench.
+     - minor
+     - The configuration has its own design file, ``designs/hsr_top_counter_eco.json``, which names
+       the patched copies.
+     - sign-off ``rtl``, ``bench`` and ``gatesim`` of run SCE1
+   * - M6
+     - The draft placed a flush control in the partition; it is a unit of the top.
+     - minor
+     - The top's clusters gather beside the flush control with the register block, spine control
+       and warp arbiter.
+     - floorplan check, spare items of the top (run T14)

@@ -6,6 +6,11 @@ registers. It is written so that a testbench can be built from it alone. Cycle n
 edges of the named clock. A transfer happens on a rising edge at which both ``valid`` and
 ``ready`` are high.
 
+The top exists in two revisions, which differ only in the two counter registers. In the base
+revision (releases 1.0 and 1.1, and the base layout of release 1.2) the counters are read-only. The
+counter-clear revision, from which release 1.2 is handed off, is a metal-only change to that layout
+in which a write clears a counter.
+
 Hit and warp formats
 --------------------
 
@@ -168,22 +173,26 @@ The register port is a four-phase handshake in the ``reg_clk`` domain:
 With the core out of reset, ``reg_ack`` rises at most 6 ``reg_clk`` cycles after ``reg_req`` and
 falls at most 6 cycles after ``reg_req`` falls. Accesses are performed one at a time, in order.
 
-=======  ================  ======  =======  ============================================
-address  name              access  reset    contents
-=======  ================  ======  =======  ============================================
-0x0      HASH_SEED         RW      0        bits 15:0, seed of the partition hash
-0x1      FLUSH_TIMEOUT     RW      1024     bits 15:0, bucket timeout in core cycles; 0 is off
-0x2      FLUSH             RW      0        write bit 0 = 1 to flush; read bit 0 is 1 while the
-                                            flush is being issued
-0x3      STATUS            RO      0        bit 0: every partition out of reset; bits 15:8: each
-                                            partition's reset done; bit 16: ``mbist_done``;
-                                            bit 17: ``mbist_fail``
-0x4      HIT_COUNT         RO      0        hits taken at the hit ports, wraps at 2^32
-0x5      WARP_COUNT        RO      0        warps sent (last beats transferred), wraps at 2^32
-=======  ================  ======  =======  ============================================
+The access is given for each revision, ``base`` for the base revision and ``clear`` for the
+counter-clear revision. WC means that a read returns the value and a write of any data clears it.
+
+=======  ==============  ====  =====  =======  ============================================
+address  name            base  clear  reset    contents
+=======  ==============  ====  =====  =======  ============================================
+0x0      HASH_SEED       RW    RW     0        bits 15:0, seed of the partition hash
+0x1      FLUSH_TIMEOUT   RW    RW     1024     bits 15:0, bucket timeout in core cycles; 0 is off
+0x2      FLUSH           RW    RW     0        write bit 0 = 1 to flush; read bit 0 is 1 while the
+                                               flush is being issued
+0x3      STATUS          RO    RO     0        bit 0: every partition out of reset; bits 15:8: each
+                                               partition's reset done; bit 16: ``mbist_done``;
+                                               bit 17: ``mbist_fail``
+0x4      HIT_COUNT       RO    WC     0        hits taken at the hit ports, wraps at 2^32
+0x5      WARP_COUNT      RO    WC     0        warps sent (last beats transferred), wraps at 2^32
+=======  ==============  ====  =====  =======  ============================================
 
 Bits that a register does not name read 0. Writes to read-only registers, and reads and writes of
-addresses 0x6 to 0xF, are acknowledged and have no effect (reads return 0).
+addresses 0x6 to 0xF, are acknowledged and have no effect (reads return 0). In the counter-clear
+revision this still holds for ``STATUS`` and for addresses 0x6 to 0xF.
 
 Writes in mid-traffic:
 
@@ -193,6 +202,33 @@ Writes in mid-traffic:
 * ``FLUSH_TIMEOUT``. The new value applies to every open bucket from the write on.
 * ``FLUSH`` while pages are being sorted or merged. Pages already closed continue unchanged; the
   flush closes only buckets that are open.
+* ``HIT_COUNT`` and ``WARP_COUNT``, counter-clear revision only. The write clears the counter as
+  given under Counter clear.
+
+Counter clear
+~~~~~~~~~~~~~
+
+In the counter-clear revision a write to ``HIT_COUNT`` or ``WARP_COUNT`` clears that counter,
+whatever the write data. If the core performs the write in ``clk`` cycle c, the counter reads 0 in
+cycle c + 1 and counts again from 0 with the events of cycle c + 1. Accesses are performed one at a
+time and in order, so a read and a clear of one counter never fall in the same cycle.
+
+=================================  ===========================================================
+case                               outcome
+=================================  ===========================================================
+hits or warps of cycle c           not counted
+read performed before the clear    the count before the clear
+read performed in cycle r > c      the events of cycles c + 1 to r - 1
+read data of the clearing write    the value just before the clear, on ``reg_rdata`` while
+                                   ``reg_ack`` is high
+``rst_n`` low                      both counters cleared, as in the base revision
+``reg_rst_n`` low alone            both counters keep their values
+=================================  ===========================================================
+
+The core samples the read data of an access in the cycle in which it performs the access, writes
+included, and this gives the read data of a clearing write above. That read data is defined for the
+counter-clear revision only. A clearing write that overlaps either reset may or may not be applied,
+as for any write (see Resets).
 
 Resets
 ------

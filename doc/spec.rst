@@ -446,6 +446,79 @@ the limit on the sustained workload; the ECO then adds straps and vias and sprea
 until it meets the virus. The four-partition run, in which each used partition works at twice the
 sustained load, is also checked for IR drop.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 on, both levels carry clusters of spare cells, so that a later functional fix can
+be made in metal alone. Every cluster holds the same 22 spare cells, all of the kit's regular
+threshold flavour, and three tie cells:
+
+===========  =======  ================================================
+cell         count    note
+===========  =======  ================================================
+INVx2        3
+NAND2x1      3
+NOR2x1       3
+AOI21x1      2
+AOI22x1      1
+OAI21x1      2
+OAI22x1      1
+XOR2x1       2
+BUFx2        2        also for hold repair, since a metal-only change
+                      can add no cell
+BUFx4        1        also for hold repair
+SDFHx1       2        scan flip-flops, on no scan chain
+TIELOx1      3        tie-low cells
+===========  =======  ================================================
+
+The tie cells hold every data input of the spares low, the flip-flops' D, SI and SE included. The
+outputs are left unloaded. A spare flip-flop takes ``clk`` from an ungated leaf of the clock tree,
+so it is timed like any register and a change that uses it rewires no clock. Instances are named
+``spare_CC_KIND_N`` (cluster, kind and index), and the scan, floorplan and flat timing checks use
+the name to list them.
+
+The placement stage inserts the clusters after scan stitching and the constraint checks, before
+the clock tree, and legalizes them in place. Combinational spares and tie cells are marked so that
+later repair leaves them alone. Spare flip-flops are not marked, because the tree builder refuses a
+flip-flop marked that way.
+
+Spares are about 1% of each level's logic cells. The cluster centres come from a weighted k-means
+over the positions of the registers, started from the farthest-point spread. Registers of the
+directory, the page reader and the merge in the partition, and of the register block, flush
+control, spine control and warp arbiter at the top, are weighted three times. A further cluster is
+then added at the farthest register until every register lies within 36 um of a centre. The rule
+is 40 um, and 4 um is left for legalization. The project's floorplan check holds the rule:
+
+* every cluster has the mix above and lies within 10 um of its centre,
+* spares are 0.8% to 1.5% of the level's logic cells,
+* no register is farther than 40 um from a cluster.
+
+The measured counts and distances of each level are in its run records.
+
+Counter clear
+~~~~~~~~~~~~~
+
+Release 1.2 adds the counter clear of the Waverly-HSR interface note (section Counter clear) as a
+metal-only change, and its hand-off is built from the changed layout. The base revision (releases
+1.0 and 1.1, and the base layout of 1.2) keeps read-only counters. In the register block, each
+counter's synchronous reset term becomes core reset or a write to the counter's address, where a
+write is the core-side access strobe (the synchronized request not yet acknowledged) with the
+write bit. This RTL change is kept as a patch to a copy of the RTL, and the frozen RTL is
+unchanged.
+
+The change is made on the top's final database after its power-virus ECO, and the partition's ECO
+views are unchanged. For each counter one spare AOI21 computes run AND NOT (write strobe AND
+address decode), and a spare BUFx4 drives the result to the counter's 32 bits. The AOI21 takes
+nets that exist in the base netlist: the write strobe and the counter's address decode on its AND
+inputs, and the inverted run term of the register block's synchronous reset on its OR input. The
+nets whose pins change are routed with every other net held as fixed special wiring, and their
+wiring is spliced into the edited layout. No cell is added, removed, moved or resized, fill and
+ties included.
+
+The change has its own sign-off configuration, ``hsr_top_counter_eco``. It compares the layout with
+the power-virus ECO's (base layers, pins and outline) and proves equivalence with the patched RTL
+resynthesized.
+
 Test
 ----
 
@@ -516,5 +589,6 @@ RTL freeze
 The RTL is frozen at commit ``489f95c``, the last change to ``rtl/``, on which both levels pass
 their gate-level runs from every start (runs SP3 and ST3). From then on an RTL change needs a
 reason from a report, a review or a failing test, and a change to the architecture gets the same
-review as the plan. The testbench's coverage, at least 90% of lines and of branches, is part of
-the landing checks from the freeze on; no line or branch is excluded.
+review as the plan. The counter clear of release 1.2 is kept as a patch to a copy of the RTL
+(section Spare cells and metal-only changes). The testbench's coverage, at least 90% of lines and
+of branches, is part of the landing checks from the freeze on; no line or branch is excluded.
