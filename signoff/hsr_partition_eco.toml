@@ -58,12 +58,9 @@ reason = "the ECO spreads the clock gates that share a rail in the virus's hot s
 except = [
   "u_row_writer.g_sram[0].g_slot[2].u_data.u_clock_gate.u_icg_copy3",
   "u_row_writer.g_sram[0].g_slot[3].u_data.u_clock_gate.u_icg_copy3",
+  "u_row_writer.g_sram[1].g_slot[1].u_data.u_clock_gate.u_icg_copy3",
   "u_row_writer.g_sram[1].g_slot[2].u_data.u_clock_gate.u_icg_copy3",
-  "u_sort_merge.u_egress.g_slot[1].u_contents.u_clock_gate.u_icg_copy2",
-  "u_sort_merge.u_egress.g_slot[3].u_contents.u_clock_gate.u_icg_copy2",
-  "u_sort_merge.u_egress.g_slot[8].u_contents.u_clock_gate.u_icg_copy1",
-  "u_sort_merge.u_merge.g_next[2].u_entries.u_clock_gate.u_icg_copy3",
-  "u_sort_merge.u_merge.g_run[2].u_entries.u_clock_gate.u_icg_copy3",
+  "u_sort_merge.u_sorter.u_out.u_clock_gate.u_icg_copy5",
 ]
 
 # Power and drop with the power virus's activity, as in hsr_partition_virus.toml.

@@ -100,44 +100,45 @@ start = "build/hsr_top/final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO spreads the clock buffers of gated clocks that share a rail in the power virus's hot spots about the centre channel"
 except = [
+  "clkbuf_leaf_0__09939_",
+  "clkbuf_0__09937_",
+  "clkbuf_leaf_3__09932_",
+  "clkbuf_leaf_4__09932_",
+  "clkbuf_leaf_0__09937_",
+  "clkbuf_leaf_2__09937_",
+  "clkbuf_leaf_0__09936_",
+  "clkbuf_leaf_2__09936_",
+  "clkbuf_0__09950_",
+  "clkbuf_0__09952_",
+  "clkbuf_0__09947_",
+  "clkbuf_0__09951_",
+  "clkbuf_0__09949_",
+  "clkbuf_0__09970_",
   "clkbuf_0__09971_",
-  "clkbuf_leaf_0__09967_",
-  "clkbuf_leaf_2__09967_",
-  "clkbuf_leaf_4__09967_",
-  "clkbuf_leaf_3__09972_",
-  "clkbuf_leaf_3__09945_",
-  "clkbuf_leaf_4__09945_",
-  "clkbuf_leaf_5__09945_",
-  "clkbuf_leaf_1__09948_",
-  "clkbuf_leaf_3__09948_",
-  "clkbuf_leaf_6__09948_",
-  "clkbuf_leaf_1__09951_",
-  "clkbuf_leaf_2__09952_",
-  "clkbuf_leaf_0__09949_",
-  "clkbuf_leaf_1__09949_",
-  "clkbuf_leaf_2__09949_",
+  "clkbuf_leaf_3__09934_",
+  "clkbuf_leaf_2__09935_",
+  "clkbuf_leaf_4__09950_",
+  "clkbuf_leaf_4__09946_",
+  "clkbuf_leaf_3__09947_",
+  "clkbuf_leaf_3__09951_",
   "clkbuf_leaf_3__09949_",
-  "clkbuf_0__09943_",
-  "clkbuf_leaf_1__09969_",
-  "clkbuf_leaf_2__09969_",
-  "clkbuf_leaf_3__09969_",
-  "clkbuf_leaf_6__09969_",
-  "clkbuf_leaf_0__09971_",
-  "clkbuf_leaf_2__09971_",
-  "clkbuf_leaf_3__09971_",
-  "clkbuf_leaf_5__09971_",
-  "clkbuf_leaf_2__09964_",
-  "clkbuf_leaf_7__09964_",
-  "clkbuf_leaf_1__09966_",
-  "clkbuf_leaf_2__09966_",
-  "clkbuf_leaf_3__09966_",
-  "clkbuf_leaf_3__09944_",
-  "clkbuf_leaf_5__09965_",
-  "clkbuf_leaf_6__09965_",
-  "clkbuf_leaf_1__09970_",
-  "clkbuf_leaf_2__09970_",
+  "clkbuf_leaf_4__09949_",
   "clkbuf_leaf_3__09970_",
-  "clkbuf_leaf_5__09970_",
+  "clkbuf_leaf_3__09971_",
+  "clkbuf_leaf_4__09971_",
+  "clkbuf_leaf_3__09968_",
+  "clkbuf_leaf_4__09968_",
+  "clkbuf_leaf_4__09969_",
+  "clkbuf_leaf_0__09941_",
+  "clkbuf_leaf_2__09941_",
+  "clkbuf_leaf_3__09941_",
+  "clkbuf_leaf_4__09941_",
+  "clkbuf_leaf_0__09943_",
+  "clkbuf_leaf_1__09943_",
+  "clkbuf_leaf_2__09943_",
+  "clkbuf_leaf_3__09943_",
+  "clkbuf_leaf_4__09966_",
+  "clkbuf_leaf_2__09967_",
 ]
 
 # Power and drop with the power virus's activity, as in hsr_top_virus.toml. make signoff
