@@ -260,6 +260,8 @@ include flow/scan.mk
 include flow/eco.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/counter_eco.mk
+include flow/counter_bench.mk
 
 # LANDING CHECKS
 .PHONY: ci

@@ -1,26 +1,36 @@
 # HAND-OFF
-# Views of both levels for chip integration. They are built from the post-ECO databases
-# (HANDOFF_SOURCE=eco, the default), or from the levels' own final databases when asked with
-# HANDOFF_SOURCE=base. Each source folder must hold STEM.odb, STEM.def and STEM.v, and the
+# Views of both levels for chip integration. They are built from the top after the counter
+# clear change and the partition's power-virus ECO (HANDOFF_SOURCE=counter, the default), from
+# both power-virus ECO databases (HANDOFF_SOURCE=eco), or from the levels' own final databases
+# (HANDOFF_SOURCE=base). Each source folder must hold STEM.odb, STEM.def and STEM.v, and the
 # top's also STEM.gds, the unit's merged layout, with STEM eco or final.
-HANDOFF_SOURCE ?= eco
+HANDOFF_SOURCE ?= counter
 HANDOFF_OUT ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_OUT).work
 
-ifeq ($(HANDOFF_SOURCE),eco)
+ifeq ($(HANDOFF_SOURCE),counter)
+HANDOFF_PARTITION ?= build/hsr_partition_eco
+HANDOFF_TOP ?= build/hsr_top_counter_eco
+HANDOFF_STEM ?= eco
+handoff_ir_runs := hsr_top_eco_workload hsr_top_counter_eco hsr_partition_eco_workload hsr_partition_eco
+handoff_run_hsr_partition := hsr_partition_eco
+handoff_run_hsr_top := hsr_top_counter_eco
+else ifeq ($(HANDOFF_SOURCE),eco)
 HANDOFF_PARTITION ?= build/hsr_partition_eco
 HANDOFF_TOP ?= build/hsr_top_eco
 HANDOFF_STEM ?= eco
 handoff_ir_runs := hsr_top_eco_workload hsr_top_eco hsr_partition_eco_workload hsr_partition_eco
-handoff_run_suffix := _eco
+handoff_run_hsr_partition := hsr_partition_eco
+handoff_run_hsr_top := hsr_top_eco
 else ifeq ($(HANDOFF_SOURCE),base)
 HANDOFF_PARTITION ?= $(P)
 HANDOFF_TOP ?= $(T)
 HANDOFF_STEM ?= final
 handoff_ir_runs := hsr_top hsr_top_virus hsr_partition hsr_partition_virus
-handoff_run_suffix :=
+handoff_run_hsr_partition := hsr_partition
+handoff_run_hsr_top := hsr_top
 else
-$(error HANDOFF_SOURCE must be eco or base)
+$(error HANDOFF_SOURCE must be counter, eco or base)
 endif
 
 # Sources are named by full path, so that make never takes them for a level's own targets
@@ -146,21 +156,21 @@ $(HANDOFF_OUT)/hsr_top.v: $(handoff_top)/$(HANDOFF_STEM).v
 	@$(call handoff_source,hsr_top.v,copy of $(HANDOFF_TOP)/$(HANDOFF_STEM).v$(comma) with its scan chains$(comma) without taps and fill)
 
 # PARASITICS
-# Sign-off's files serve when its run of the source (hsr_partition_eco and hsr_top_eco for the
-# ECO databases) read the same DEF. Otherwise the router extracts the
+# Sign-off's files serve when its run of the source (hsr_partition_eco and hsr_top_counter_eco
+# for the default sources) read the same DEF. Otherwise the router extracts the
 # final database itself, without sign-off's via resistances, and the manifest says so.
 # $(call handoff_spef,LEVEL,SOURCE,SOURCE_NAME)
 define handoff_spef
 	@mkdir -p $(HANDOFF_OUT)/spef $(HANDOFF_WORK)/$(1)/logs
-	@if cmp -s $(SIGNOFF_OUT)/$(1)$(handoff_run_suffix)/layout/final.def $(2)/$(HANDOFF_STEM).def \
-	    && test -s $(SIGNOFF_OUT)/$(1)$(handoff_run_suffix)/parasitics/SS.spef \
-	      -a -s $(SIGNOFF_OUT)/$(1)$(handoff_run_suffix)/parasitics/TT.spef \
-	      -a -s $(SIGNOFF_OUT)/$(1)$(handoff_run_suffix)/parasitics/FF.spef; then \
+	@if cmp -s $(SIGNOFF_OUT)/$(handoff_run_$(1))/layout/final.def $(2)/$(HANDOFF_STEM).def \
+	    && test -s $(SIGNOFF_OUT)/$(handoff_run_$(1))/parasitics/SS.spef \
+	      -a -s $(SIGNOFF_OUT)/$(handoff_run_$(1))/parasitics/TT.spef \
+	      -a -s $(SIGNOFF_OUT)/$(handoff_run_$(1))/parasitics/FF.spef; then \
 	  for corner in SS TT FF; do \
 	    lower=$$(echo $$corner | tr A-Z a-z); \
-	    cp $(SIGNOFF_OUT)/$(1)$(handoff_run_suffix)/parasitics/$$corner.spef $(HANDOFF_OUT)/spef/$(1)_$$lower.spef.tmp \
+	    cp $(SIGNOFF_OUT)/$(handoff_run_$(1))/parasitics/$$corner.spef $(HANDOFF_OUT)/spef/$(1)_$$lower.spef.tmp \
 	      && mv $(HANDOFF_OUT)/spef/$(1)_$$lower.spef.tmp $(HANDOFF_OUT)/spef/$(1)_$$lower.spef || exit 1; \
-	    $(call handoff_source,spef/$(1)_$$lower.spef,copy of sign-off's $(SIGNOFF_OUT)/$(1)$(handoff_run_suffix)/parasitics/$$corner.spef$(comma) extracted from the same DEF); \
+	    $(call handoff_source,spef/$(1)_$$lower.spef,copy of sign-off's $(SIGNOFF_OUT)/$(handoff_run_$(1))/parasitics/$$corner.spef$(comma) extracted from the same DEF); \
 	  done; \
 	else \
 	  echo "$(1): sign-off's parasitics are missing or belong to another layout, so the router extracts them"; \

@@ -85,6 +85,10 @@ scan-check-partition-eco:
 scan-check-top-eco:
 	$(call scan_top_netlist,$(TE)/eco.v,$(PE)/eco.v,$(S)/eco/top)
 
+.PHONY: scan-check-top-counter-eco
+scan-check-top-counter-eco:
+	$(call scan_top_netlist,$(CE)/eco.v,$(PE)/eco.v,$(S)/counter/top)
+
 # SCAN SELF-TEST
 # Each case puts one planned fault into a copy of the placed partition. The simulation
 # must run to its end and the check must fail on exactly the chains and kinds the case

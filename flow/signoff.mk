@@ -89,6 +89,20 @@ own-flat-timing-eco:
 	  $(call flat_level,hsr_top_eco,$(TE)/eco.def,top),$(TOP_SDC_DIR),constraints,$(O)/flat_eco,,$(PE)/hsr_partition.lef) \
 	  > $(O)/flat_timing_eco.log 2>&1; status=$$?; cat $(O)/flat_timing_eco.log; exit $$status
 
+# The same on the counter clear change's top, the one that is handed off
+.PHONY: own-ir-counter own-flat-timing-counter
+own-ir-counter:
+	@mkdir -p $(O)
+	@$(call check_ir,$(SIGNOFF_OUT)/hsr_partition_eco/ir,$(SIGNOFF_OUT)/hsr_top_counter_eco/ir,$(CE)/eco.def,\
+	  $(PE)/hsr_partition.lef,--partition-layout $(PE)/eco.def --top-layout $(CE)/eco.def --workload virus-after-counter-clear) \
+	  > $(O)/ir_counter.log 2>&1; status=$$?; cat $(O)/ir_counter.log; exit $$status
+
+own-flat-timing-counter:
+	@mkdir -p $(O)
+	@$(call check_flat_timing,$(call flat_level,hsr_partition_eco,$(PE)/eco.def,partition) \
+	  $(call flat_level,hsr_top_counter_eco,$(CE)/eco.def,top),$(TOP_SDC_DIR),constraints,$(O)/flat_counter,,$(PE)/hsr_partition.lef) \
+	  > $(O)/flat_timing_counter.log 2>&1; status=$$?; cat $(O)/flat_timing_counter.log; exit $$status
+
 # ALL OWN CHECKS
 # Every check runs on what exists, and a missing input fails its items.
 own-checks:
@@ -155,8 +169,9 @@ own-checks-selftest:
 	echo "own checks self-test: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# Builds both levels to GDS, runs sign-off on each level and each ECO, then every own check,
-# and writes the hand-off views of the ECO databases. A step that fails does not stop the ones after it. A sign-off run counts as passed
+# Builds both levels to GDS, runs sign-off on each level, each power-virus ECO and the counter
+# clear change, then every own check, and writes the hand-off views of the changed top and the
+# partition's ECO. A step that fails does not stop the ones after it. A sign-off run counts as passed
 # only on SIGNOFF PASS, since OPEN leaves items pending. Steps on one line run side by side;
 # a whole sign-off of the top needs most of the machine's memory and runs alone.
 signoff:
@@ -184,6 +199,11 @@ signoff:
 	  python3 scripts/macro_power_config.py --config signoff/hsr_top_$$1.toml \
 	    --report $(SIGNOFF_OUT)/hsr_partition_$$1/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_$$1.toml \
 	  && signoff run $(SIGNOFF_CONFIGS)/hsr_top_$$1.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_top_$$1; \
+	}; \
+	counter_eco_verdict() { \
+	  python3 scripts/macro_power_config.py --config signoff/hsr_top_counter_eco.toml \
+	    --report $(SIGNOFF_OUT)/hsr_partition_eco/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_counter_eco.toml \
+	  && verdict $(SIGNOFF_CONFIGS)/hsr_top_counter_eco.toml counter-eco-signoff; \
 	}; \
 	top_eco_verdict() { \
 	  python3 scripts/macro_power_config.py --config signoff/hsr_top_eco.toml \
@@ -214,17 +234,25 @@ signoff:
 	step partition-eco-four partition_eco_four & \
 	step top-eco $(MAKE) --no-print-directory hsr_top-eco-ir & wait; \
 	step top-eco-signoff top_eco_verdict; \
-	step top-eco-sustained top_eco_workload workload workload & step top-eco-four top_eco_workload four_partitions four & wait; \
+	step top-eco-sustained top_eco_workload workload workload & step top-eco-four top_eco_workload four_partitions four & \
+	step counter-eco $(MAKE) --no-print-directory hsr_top-counter-eco & wait; \
+	step counter-eco-signoff counter_eco_verdict; \
 	step own-ir-eco $(MAKE) --no-print-directory own-ir-eco & \
 	step own-flat-timing-eco $(MAKE) --no-print-directory own-flat-timing-eco & \
 	step own-checks $(MAKE) --no-print-directory own-checks & \
 	step ir-maps $(MAKE) --no-print-directory ir-maps & wait; \
+	step own-ir-counter $(MAKE) --no-print-directory own-ir-counter & \
+	step own-flat-timing-counter $(MAKE) --no-print-directory own-flat-timing-counter & \
+	step counter-eco-bench $(MAKE) --no-print-directory counter-eco-bench & wait; \
 	step own-checks-selftest $(MAKE) --no-print-directory own-checks-selftest; \
 	step floorplan-check $(MAKE) --no-print-directory hsr_top-check; \
 	step scan-partition $(MAKE) --no-print-directory scan-check-partition-final & \
 	step scan-partition-eco $(MAKE) --no-print-directory scan-check-partition-eco & wait; \
 	step scan-top $(MAKE) --no-print-directory scan-check-top-final & \
 	step scan-top-eco $(MAKE) --no-print-directory scan-check-top-eco & wait; \
+	step scan-top-counter-eco $(MAKE) --no-print-directory scan-check-top-counter-eco; \
+	step counter-eco-locked-bench $(MAKE) --no-print-directory counter-eco-locked-bench-netlist \
+	  TOP_NETLIST=$(CE)/eco.v PARTITION_NETLIST=$(PE)/eco.v; \
 	step reset-xcheck $(MAKE) --no-print-directory xcheck; \
 	step handoff $(MAKE) --no-print-directory handoff; \
 	passed=$$(grep -l '^passed' $(O)/signoff/*.status | wc -l); \
@@ -241,7 +269,7 @@ signoff:
 # (hsr_top_eco_workload, hsr_top_eco and the partition's). Red marks the level's share at the
 # workload's power.
 IR_MAPS ?= build/ir_maps
-IR_MAP_RUNS ?= hsr_top hsr_top_virus hsr_partition hsr_partition_virus \
+IR_MAP_RUNS ?= hsr_top hsr_top_virus hsr_partition hsr_partition_virus hsr_top_counter_eco \
   hsr_top_eco_workload hsr_top_eco hsr_partition_eco_workload hsr_partition_eco
 
 .PHONY: ir-maps

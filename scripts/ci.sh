@@ -56,6 +56,11 @@ step scan-selftest make scan-selftest
 step reset-xcheck make xcheck
 step reset-xcheck-selftest make xcheck-selftest
 
+# COUNTER CLEAR CHANGE
+step counter-bench make counter-eco-bench
+step counter-locked-bench make counter-eco-locked-bench
+step counter-bench-selftest make counter-eco-bench-selftest
+
 # OWN SIGN-OFF AND HAND-OFF CHECKS ON THEIR BAD INPUTS
 step own-checks-selftest make own-checks-selftest
 step handoff-selftest make handoff-selftest
