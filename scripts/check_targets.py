@@ -235,9 +235,16 @@ def check_slvt(layout, masters, limit):
     return detail
 
 
+def is_spare(cell):
+    return cell.name.startswith("spare_")
+
+
 def check_cells(top, partition, masters, block, plan, band, estimate):
-    inner = logic_cells(partition, masters)
-    outer = logic_cells(top, masters)
+    # Spare cells and their ties are counted apart: the plan sizes the logic.
+    inner_all = logic_cells(partition, masters)
+    outer_all = logic_cells(top, masters)
+    inner = [cell for cell in inner_all if not is_spare(cell)]
+    outer = [cell for cell in outer_all if not is_spare(cell)]
     copies = len(partitions(top, block))
     total = copies * len(inner) + len(outer)
     planned_total = copies * plan[0] + plan[1]
@@ -249,8 +256,10 @@ def check_cells(top, partition, masters, block, plan, band, estimate):
         if not low <= count <= high:
             outside.append(level)
     detail = f"{', '.join(levels)}, band {band:g}%; {copies} x {len(inner)} + {len(outer)} = {total} cells " \
-             f"without fill and taps, {100 * (total - planned_total) / planned_total:+.1f}% against the plan's " \
-             f"{planned_total} and {100 * (total - estimate) / estimate:+.1f}% against the requirements' {estimate}"
+             f"without fill, taps and spares, {100 * (total - planned_total) / planned_total:+.1f}% against the plan's " \
+             f"{planned_total} and {100 * (total - estimate) / estimate:+.1f}% against the requirements' {estimate}; " \
+             f"spare cells and their ties: {len(inner_all) - len(inner)} a partition and " \
+             f"{len(outer_all) - len(outer)} at the top, {len(inner_all)} and {len(outer_all)} cells with them"
     unplaced = sum(1 for cell in inner + outer if cell.status == "UNPLACED")
     if unplaced:
         detail += f"; {unplaced} unplaced"
