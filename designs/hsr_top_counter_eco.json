@@ -85,8 +85,7 @@
       "+test=resets",
       "+test=mbist",
       "+test=virus",
-      "+test=random",
-      "+test=counter_clear"
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

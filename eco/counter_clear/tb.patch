@@ -188,7 +188,16 @@
    // RANDOM MIX
    task automatic test_random();
      power_up();
-@@ -1483,6 +1619,7 @@
+@@ -1478,11 +1614,15 @@
+       "one_key": test_one_key();
+       "eviction": test_eviction();
+       "flush": test_flush();
+-      "registers": test_registers();
++      "registers": begin
++        test_registers();
++        test_counter_clear();
++      end
+       "resets": test_resets();
        "mbist": test_mbist();
        "virus": test_virus();
        "random": test_random();
