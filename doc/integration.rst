@@ -27,11 +27,13 @@ file                                      contents
 ``ir_maps/*.png``                         drop maps of both rails and levels, sustained and virus
 ========================================  ==========================================================
 
-The views are built from the post-ECO databases of both levels by default (``eco.odb``,
-``eco.def``, ``eco.v`` and the top's ``eco.gds`` in ``build/hsr_partition_eco`` and
-``build/hsr_top_eco``). Until the ECO has run,
-``make handoff HANDOFF_SOURCE=base`` builds them from the levels' own final databases, and
-``HANDOFF_OUT`` names another output folder. The target reads the level folders and sign-off's
+The views are built by default from the top after the counter clear change and the partition's
+power-virus ECO (``eco.odb``, ``eco.def``, ``eco.v`` and the top's ``eco.gds`` in
+``build/hsr_top_counter_eco`` and ``build/hsr_partition_eco``), which is release 1.2's hand-off.
+``make handoff HANDOFF_SOURCE=eco`` builds them from both power-virus ECO databases, as release 1.1
+was handed off, and ``HANDOFF_SOURCE=base`` from the levels' own final databases.
+``HANDOFF_OUT`` names another output folder. The figures in these notes are those of release 1.1's
+hand-off, each with its run, until release 1.2's runs replace them. The target reads the level folders and sign-off's
 outputs and writes nothing into them, so it never starts a level's build.
 
 The target fails when an input is missing. It also fails, after writing every view, when a file

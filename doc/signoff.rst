@@ -28,15 +28,22 @@ Running
    (``signoff/hsr_partition_eco_workload.toml``) and on four partitions, beside the top's
    power-virus ECO (``hsr_top-eco-ir``),
 #. the top ECO's whole sign-off (``signoff/hsr_top_eco.toml``), alone, then its power and drop on
-   the sustained workload and on four partitions,
+   the sustained workload and on four partitions, beside the counter clear change on the top
+   ECO's database (``hsr_top-counter-eco``),
+#. the counter clear change's whole sign-off (``signoff/hsr_top_counter_eco.toml``), alone,
 #. the own checks on the base layouts (``own-checks``), the drop of all three workloads and flat
    timing on the ECO layouts (``own-ir-eco``, ``own-flat-timing-eco``), and the drop maps
-   (``ir-maps``, in ``build/ir_maps/``),
+   (``ir-maps``, in ``build/ir_maps/``), then the drop and flat timing on the counter clear
+   change (``own-ir-counter``, ``own-flat-timing-counter``) and its patched bench on the patched
+   RTL (``counter-eco-bench``),
 #. the own checks' self-test (``own-checks-selftest``), the floorplan check (``hsr_top-check``),
-   the scan shift checks on the final netlists of both levels and both ECO layouts
-   (``scan-check-partition-final``, ``scan-check-top-final``, ``scan-check-partition-eco``,
-   ``scan-check-top-eco``) and the reset X check (``xcheck``),
-#. the hand-off views of the ECO databases (``handoff``, in ``build/handoff/``).
+   the scan shift checks on the final netlists of both levels, both ECO layouts and the counter
+   clear change (``scan-check-partition-final``, ``scan-check-top-final``,
+   ``scan-check-partition-eco``, ``scan-check-top-eco``, ``scan-check-top-counter-eco``), the
+   locked bench on the changed netlist (``counter-eco-locked-bench-netlist``) and the reset X
+   check (``xcheck``),
+#. the hand-off views of the counter clear change's top and the partition's ECO (``handoff``, in
+   ``build/handoff/``).
 
 Steps within one item run side by side. A whole sign-off of the top takes most of the machine's
 47 GB, so it runs alone.
@@ -361,3 +368,15 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
 * The four clock leaf nets that drive the partitions' clk pins take the default routing rule
   rather than the tree's double spacing, to give the pin fields their tracks. No check judges
   crosstalk on them.
+* The counter clear bench places a clearing write in the core only within the handshake's
+  synchronizer delay, so a clear one cycle late passes it (a listed miss of
+  ``make counter-eco-bench-selftest``). In traffic the first read after a clear is checked within
+  that window only; the idle reads that follow are exact. Sign-off's equivalence of the changed
+  netlist with the patched RTL resynthesized does fix the cycle.
+* The locked testbench writes the counters only before any traffic, when they hold 0, so it
+  cannot tell the counter clear revision from the base one.
+* The spare checks take a register to be a flip-flop by master name and measure straight lines
+  between cell centres. What else a spare's tie cell drives is not checked, and the rule that a
+  spare flop's clock net also clocks other registers would fail on a leaf that clocks only spares.
+* A metal-only change leaves base cells that lose their loads in place: in the counter clear
+  change one repair buffer of the register block's run tree drives nothing.
