@@ -726,3 +726,112 @@ one, gives the paths, the cause and what followed.
      - not run
      - not run
      - `MS5 <ms5_clean_clone_signoff.rst>`_
+   * - P11
+     - partition
+     - final; P10 with 16 spare clusters (352 spares, 48 ties) inserted after stitching
+       (commit ``949185e``)
+     - +46.9 (route)
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 39,978 (39,578 without spares and ties)
+     - 54.0% utilization
+     - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_
+   * - SP11
+     - partition
+     - whole sign-off of P11 in the working build: SIGNOFF PASS, 29 checks
+     - +53.1
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 33,846 synthesized
+     - 32.2 mW; clock 176.1 ps mean at SS
+     - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_
+   * - PE11
+     - partition
+     - power-virus ECO on P11: 5 clock gate copies moved, 20 straps, 1,376 vias, no hold buffer
+     - +46.9
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - as P11
+     - 
+     - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_
+   * - SPE11
+     - partition
+     - whole sign-off of PE11 in the working build: SIGNOFF PASS, 30 checks; frozen: 5 cells
+       moved, 1,077 nets rerouted
+     - +53.1
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - as SP11
+     - 49.1 mW (virus); clock 176.2 ps mean at SS
+     - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_
+   * - T14
+     - top
+     - final on P11 with 21 spare clusters (462 spares, 63 ties); the timing ECO repairs setup
+       first and holds at a 1 ps margin (commit ``fd5cbcd``)
+     - +60.1
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 40,190 (39,665 without spares and ties)
+     - 82.9% utilization
+     - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_
+   * - TE14
+     - top
+     - power-virus ECO on T14 with PE11's views: 39 clock buffers moved, 4 hold buffers, 47
+       straps, 2,305 vias
+     - +39.4
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - as T14 plus 4
+     - 
+     - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_
+   * - CE1
+     - top
+     - counter clear change on TE14: 15 spares wired in, 34 nets routed with the rest held,
+       506.4 um of wire added, every cell of TE14 in place
+     - +39.4
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - as TE14
+     - 
+     - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_
+   * - STE14
+     - top
+     - whole sign-off of TE14 in the working build: 29 checks pass; ``levels`` fails (the
+       partition ECO's GDS was written again after SPE11) and ``record`` fails on three figures
+       moved from release 1.1's rows (run without ``--record``); frozen: 4 cells added, 39 moved
+     - +31.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 23,501 synthesized
+     - 412.2 mW (virus); clock 459.5 ps mean at SS
+     - `STE14 excerpt <signoff/hsr_top_eco.txt>`_
+   * - SCE1
+     - top
+     - whole sign-off of CE1 (``hsr_top_counter_eco``) in the working build: 29 checks pass,
+       equivalence with the patched RTL resynthesized and the frozen base layers among them;
+       ``levels`` fails as in STE14 and ``record`` has no row yet; frozen: no cell added,
+       removed, resized or moved, 34 nets rerouted
+     - +31.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 23,501 synthesized (patched RTL)
+     - 412.2 mW (virus); clock 459.5 ps mean at SS
+     - `SCE1 excerpt <signoff/hsr_top_counter_eco.txt>`_
