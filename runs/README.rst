@@ -835,3 +835,28 @@ one, gives the paths, the cause and what followed.
      - 23,501 synthesized (patched RTL)
      - 412.2 mW (virus); clock 459.5 ps mean at SS
      - `SCE1 excerpt <signoff/hsr_top_counter_eco.txt>`_
+   * - ST14
+     - top
+     - whole sign-off of T14 in the working build: 28 checks pass; ``levels`` fails (the
+       partition's GDS was written again after SP11), so power and drop leave the partitions out,
+       and ``record`` fails on moved figures (run without ``--record``)
+     - +53.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 23,501 synthesized
+     - clock 459.0 ps mean at SS
+     - `ST14 excerpt <signoff/hsr_top.txt>`_
+   * - ST14S
+     - top
+     - power and drop of T14 on the sustained workload with SP11's partition power given
+       (``--only power,ir``), in place of ST14's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as ST14
+     - 277.7 mW; top's own cells 1.06% VDD
+     - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_

@@ -53,6 +53,29 @@ PE11 moved five clock gate copies and added 20 straps with 1,376 vias and no hol
 moved 39 clock buffers, added four hold buffers, 47 straps and 2,305 vias. Both configurations'
 frozen exceptions were brought to these lists.
 
+Against release 1.1's base layouts (P10 and T12, runs SP10 and ST12):
+
+==============================================  ======================  ======================
+figure                                          1.1                     1.2
+==============================================  ======================  ======================
+partition cells without spares and ties         39,680                  39,578 (39,978 with)
+top cells without spares and ties               37,373                  39,665 (40,190 with)
+partition utilization (goal 54%)                53.9%                   54.0%, spares included
+setup at SS, partition and top                  +57.9 and +52.5 ps      +53.1 and +53.3 ps
+hold at FF, partition and top                   +1.3 and +3.8 ps        +3.4 and +9.2 ps
+clock insertion at SS, partition and top        179.6 and 473.4 ps      176.1 and 459.0 ps
+power, sustained, a partition and in all        32.1 and 276.4 mW       32.2 and 277.7 mW
+drop, sustained, partition VDD and VSS          0.38% and 0.35%         0.54% and 0.34%
+drop, sustained, top's own cells VDD and VSS    1.01% and 0.98%         1.06% and 1.07%
+drop, sustained, worst copy with its own        0.80% (VDD)             0.97% (VDD)
+==============================================  ======================  ======================
+
+The 1.2 figures come from SP11, ST14 (ST14S for power and drop) and the own checks on P11 and T14.
+The top has 2,292 more logic cells: its timing ECO's setup round changed 1,862 cells. The
+partition's worst VDD drop rose from 0.38% to 0.54%, at a filler cell in the top row near x = 256
+um, within the 0.6% share; the virus gives the same point and figure after the ECO (SPE11). The
+cause has not been looked into.
+
 The counter clear change (CE1)
 ------------------------------
 
@@ -112,8 +135,8 @@ router's DRC (0 violations) and writes the outputs.
   ========  ==================  =================  =================  ================
   counter   setup at SS before  setup at SS after  hold at FF before  hold at FF after
   ========  ==================  =================  =================  ================
-  hit       +172.4              +172.0             +41.3             +41.3
-  warp      +175.0              +175.5             +41.8             +41.8
+  hit       +172.4              +172.0             +41.3              +41.3
+  warp      +175.0              +175.5             +41.8              +41.8
   ========  ==================  =================  =================  ================
 
   The decode paths of the register port's crossing end at +224.6 ps (hit) and +183.3 ps (warp)
@@ -177,9 +200,31 @@ resized or moved and 34 nets rerouted. Its equivalence check proves the changed 
 the patched RTL resynthesized, its ``rtl`` check compares it with the patched RTL, and its bench
 and gate simulation run the patched bench.
 
+Own checks
+----------
+
+* Flat timing on the handed-off layouts, PE11 (extracted by the check, since its DEF is newer than
+  SPE11's export) and CE1 (SCE1's parasitics), passes 38 of 38 items: setup +56.7 ps at SS in
+  func and mbist, +110.1 ps in scan_shift; hold +28.0 ps at SS and +5.0 ps at FF; skew 60.7 ps at
+  SS and 49.7 ps at FF over 108,002 registers; all 298 spare flops have clock arrivals (420.7 to
+  457.9 ps at SS).
+* The own IR check passes 20 of 20 items on the sustained workload of the base (SP11 with ST14S)
+  and on the virus after the counter clear change (SPE11 with SCE1). Worst copy with the
+  partition's own drop: 0.97% and 1.19% (VDD, ``u_partition_7``), 1.21% and 1.48% at 1.25 times
+  the power. Sign-off's IR files of SP11 and SPE11 were dated before their DEFs, which the builds
+  wrote again equal byte for byte (checked with ``cmp`` against sign-off's own copy), so their
+  dates were renewed before the check.
+* The scan shift check passes every chain of P11, PE11, T14, TE14 and CE1 (6 and 34 items), and
+  the floorplan check 23 of 23 items.
+
 What was not run here
 ---------------------
 
 The first whole sign-off of T14 (run ST14) was killed by the kernel's out-of-memory killer after
 its ``gatesim`` check, while the scan shift checks and the gate-level bench runs above ran beside
 it; it left no verdict and was started again alone.
+
+Of ``make signoff``'s steps, these were not run on the release 1.2 layouts in the working build:
+the four-partition runs of the top and the ECO's sustained and four-partition runs, the drop of
+those workloads, ``own-flat-timing-eco``, the drop maps and the hand-off. Release 1.2's
+``make signoff`` from a fresh clone runs them all.
