@@ -30,7 +30,8 @@ Running
 #. the top ECO's whole sign-off (``signoff/hsr_top_eco.toml``), alone, then its power and drop on
    the sustained workload and on four partitions, beside the counter clear change on the top
    ECO's database (``hsr_top-counter-eco``),
-#. the counter clear change's whole sign-off (``signoff/hsr_top_counter_eco.toml``), alone,
+#. the counter clear change's whole sign-off (``signoff/hsr_top_counter_eco.toml``), alone, then
+   its power and drop on the sustained workload, for the hand-off's drop maps,
 #. the own checks on the base layouts (``own-checks``), the drop of all three workloads and flat
    timing on the ECO layouts (``own-ir-eco``, ``own-flat-timing-eco``), and the drop maps
    (``ir-maps``, in ``build/ir_maps/``), then the drop and flat timing on the counter clear

@@ -12,7 +12,7 @@ ifeq ($(HANDOFF_SOURCE),counter)
 HANDOFF_PARTITION ?= build/hsr_partition_eco
 HANDOFF_TOP ?= build/hsr_top_counter_eco
 HANDOFF_STEM ?= eco
-handoff_ir_runs := hsr_top_eco_workload hsr_top_counter_eco hsr_partition_eco_workload hsr_partition_eco
+handoff_ir_runs := hsr_top_counter_eco_workload hsr_top_counter_eco hsr_partition_eco_workload hsr_partition_eco
 handoff_run_hsr_partition := hsr_partition_eco
 handoff_run_hsr_top := hsr_top_counter_eco
 else ifeq ($(HANDOFF_SOURCE),eco)

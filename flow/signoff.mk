@@ -205,6 +205,13 @@ signoff:
 	    --report $(SIGNOFF_OUT)/hsr_partition_eco/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_counter_eco.toml \
 	  && verdict $(SIGNOFF_CONFIGS)/hsr_top_counter_eco.toml counter-eco-signoff; \
 	}; \
+	counter_eco_workload() { \
+	  python3 scripts/macro_power_config.py --config signoff/hsr_top_counter_eco.toml --workload workload \
+	    --report $(SIGNOFF_OUT)/hsr_partition_eco_workload/report.json \
+	    --out $(SIGNOFF_CONFIGS)/hsr_top_counter_eco_workload.toml \
+	  && signoff run $(SIGNOFF_CONFIGS)/hsr_top_counter_eco_workload.toml --only power,ir \
+	    --out $(SIGNOFF_OUT)/hsr_top_counter_eco_workload; \
+	}; \
 	top_eco_verdict() { \
 	  python3 scripts/macro_power_config.py --config signoff/hsr_top_eco.toml \
 	    --report $(SIGNOFF_OUT)/hsr_partition_eco/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_eco.toml \
@@ -237,6 +244,7 @@ signoff:
 	step top-eco-sustained top_eco_workload workload workload & step top-eco-four top_eco_workload four_partitions four & \
 	step counter-eco $(MAKE) --no-print-directory hsr_top-counter-eco & wait; \
 	step counter-eco-signoff counter_eco_verdict; \
+	step counter-eco-sustained counter_eco_workload; \
 	step own-ir-eco $(MAKE) --no-print-directory own-ir-eco & \
 	step own-flat-timing-eco $(MAKE) --no-print-directory own-flat-timing-eco & \
 	step own-checks $(MAKE) --no-print-directory own-checks & \
@@ -266,10 +274,11 @@ signoff:
 # IR MAPS
 # Drop maps of both rails of each level, from sign-off's IR output of the sustained workload
 # and of the virus, before the ECO (hsr_top, hsr_top_virus and the partition's) and after it
-# (hsr_top_eco_workload, hsr_top_eco and the partition's). Red marks the level's share at the
+# (hsr_top_eco_workload, hsr_top_eco and the partition's), and of the counter clear change
+# (hsr_top_counter_eco_workload, hsr_top_counter_eco). Red marks the level's share at the
 # workload's power.
 IR_MAPS ?= build/ir_maps
-IR_MAP_RUNS ?= hsr_top hsr_top_virus hsr_partition hsr_partition_virus hsr_top_counter_eco \
+IR_MAP_RUNS ?= hsr_top hsr_top_virus hsr_partition hsr_partition_virus hsr_top_counter_eco hsr_top_counter_eco_workload \
   hsr_top_eco_workload hsr_top_eco hsr_partition_eco_workload hsr_partition_eco
 
 .PHONY: ir-maps
