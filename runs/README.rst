@@ -860,3 +860,15 @@ one, gives the paths, the cause and what followed.
      - as ST14
      - 277.7 mW; top's own cells 1.06% VDD
      - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_
+   * - SPE11W, STE14W, SCE1W
+     - both
+     - power and drop on the sustained workload (``--only power,ir``) of PE11, TE14 and CE1; the
+       hand-off of CE1 and PE11 takes SCE1W's maps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as PE11, TE14, CE1
+     - 32.2 mW; 277.7 mW in all; top's own cells 0.91% VDD
+     - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_

@@ -216,6 +216,13 @@ Own checks
   dates were renewed before the check.
 * The scan shift check passes every chain of P11, PE11, T14, TE14 and CE1 (6 and 34 items), and
   the floorplan check 23 of 23 items.
+* Power and drop on the sustained workload after the ECOs: PE11 (run SPE11W, 32.17 mW), TE14 (run
+  STE14W) and CE1 (run SCE1W, 277.7 mW in all). The own IR check passes 20 of 20 items on both
+  tops; the top's own cells drop 0.91% (VDD) and 0.93% (VSS), the worst copy 0.97%.
+* The hand-off (``make handoff``) built from CE1 and PE11 passes its checks, 33 files in its
+  manifest, with sign-off's parasitics of SPE11 and SCE1. Its first try refused the top's
+  sustained drop map, which came from TE14's run (STE14W) and not from the handed-off layout, so
+  ``make signoff`` now runs the sustained workload on CE1 (SCE1W) for it.
 
 What was not run here
 ---------------------
@@ -225,6 +232,6 @@ its ``gatesim`` check, while the scan shift checks and the gate-level bench runs
 it; it left no verdict and was started again alone.
 
 Of ``make signoff``'s steps, these were not run on the release 1.2 layouts in the working build:
-the four-partition runs of the top and the ECO's sustained and four-partition runs, the drop of
-those workloads, ``own-flat-timing-eco``, the drop maps and the hand-off. Release 1.2's
-``make signoff`` from a fresh clone runs them all.
+the four-partition runs of the base top and of both ECOs and their drop, flat timing of the base
+layouts and of PE11 with TE14 (``own-checks`` and ``own-flat-timing-eco``; their layout targets
+and sustained drop were run as above), and the drop of the virus on TE14 in the own IR check. Release 1.2's ``make signoff`` from a fresh clone runs them all.
