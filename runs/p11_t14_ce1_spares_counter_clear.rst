@@ -208,6 +208,11 @@ Own checks
   func and mbist, +110.1 ps in scan_shift; hold +28.0 ps at SS and +5.0 ps at FF; skew 60.7 ps at
   SS and 49.7 ps at FF over 108,002 registers; all 298 spare flops have clock arrivals (420.7 to
   457.9 ps at SS).
+* Flat timing passes 38 of 38 items on the base layouts too (P11 with SP11's parasitics, T14
+  with ST14's): setup +53.1 ps at SS, hold +27.3 ps at SS and +3.4 ps at FF, skew 52.1 ps at SS
+  and 41.0 ps at FF. On PE11 with TE14 (STE14's parasitics) it passes 38 of 38 as on CE1: setup
+  +56.7 ps, hold +28.0 and +5.0 ps, skew 60.7 and 49.7 ps. SP11's parasitics were dated before
+  the partition's DEF, which was written again equal byte for byte, so their dates were renewed.
 * The own IR check passes 20 of 20 items on the sustained workload of the base (SP11 with ST14S)
   and on the virus after the counter clear change (SPE11 with SCE1). Worst copy with the
   partition's own drop: 0.97% and 1.19% (VDD, ``u_partition_7``), 1.21% and 1.48% at 1.25 times
@@ -232,6 +237,5 @@ its ``gatesim`` check, while the scan shift checks and the gate-level bench runs
 it; it left no verdict and was started again alone.
 
 Of ``make signoff``'s steps, these were not run on the release 1.2 layouts in the working build:
-the four-partition runs of the base top and of both ECOs and their drop, flat timing of the base
-layouts and of PE11 with TE14 (``own-checks`` and ``own-flat-timing-eco``; their layout targets
-and sustained drop were run as above), and the drop of the virus on TE14 in the own IR check. Release 1.2's ``make signoff`` from a fresh clone runs them all.
+the four-partition runs of the base top and of both ECOs and their drop, and the drop of the
+virus on TE14 in the own IR check. Release 1.2's ``make signoff`` from a fresh clone runs them all.
