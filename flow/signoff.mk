@@ -174,6 +174,10 @@ own-checks-selftest:
 # partition's ECO. A step that fails does not stop the ones after it. A sign-off run counts as passed
 # only on SIGNOFF PASS, since OPEN leaves items pending. Steps on one line run side by side;
 # a whole sign-off of the top needs most of the machine's memory and runs alone.
+# RELEASE=1 adds the release runs (signoff run --release) of the partition's power-virus ECO and
+# of the counter clear change, which compare their figures with the records that this run has
+# just written into runs/signoff.csv; they add about 45 minutes.
+RELEASE ?= 0
 signoff:
 	@mkdir -p $(O)/signoff && rm -f $(O)/signoff/*.log $(O)/signoff/*.status
 	@step() { \
@@ -212,6 +216,10 @@ signoff:
 	  && signoff run $(SIGNOFF_CONFIGS)/hsr_top_counter_eco_workload.toml --only power,ir \
 	    --out $(SIGNOFF_OUT)/hsr_top_counter_eco_workload; \
 	}; \
+	release() { \
+	  signoff run "$$1" --release --out $(SIGNOFF_OUT)/release_$$(basename $$1 .toml); \
+	  case "$$(grep '^SIGNOFF' $(O)/signoff/$$2.log | tail -1)" in "SIGNOFF PASS"*) true ;; *) false ;; esac; \
+	}; \
 	top_eco_verdict() { \
 	  python3 scripts/macro_power_config.py --config signoff/hsr_top_eco.toml \
 	    --report $(SIGNOFF_OUT)/hsr_partition_eco/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_eco.toml \
@@ -244,7 +252,9 @@ signoff:
 	step top-eco-sustained top_eco_workload workload workload & step top-eco-four top_eco_workload four_partitions four & \
 	step counter-eco $(MAKE) --no-print-directory hsr_top-counter-eco & wait; \
 	step counter-eco-signoff counter_eco_verdict; \
-	step counter-eco-sustained counter_eco_workload; \
+	step counter-eco-sustained counter_eco_workload & \
+	$(if $(filter 1,$(RELEASE)),step partition-eco-release release signoff/hsr_partition_eco.toml partition-eco-release &) wait; \
+	$(if $(filter 1,$(RELEASE)),step counter-eco-release release $(SIGNOFF_CONFIGS)/hsr_top_counter_eco.toml counter-eco-release;) \
 	step own-ir-eco $(MAKE) --no-print-directory own-ir-eco & \
 	step own-flat-timing-eco $(MAKE) --no-print-directory own-flat-timing-eco & \
 	step own-checks $(MAKE) --no-print-directory own-checks & \
