@@ -381,3 +381,8 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
   spare flop's clock net also clocks other registers would fail on a leaf that clocks only spares.
 * A metal-only change leaves base cells that lose their loads in place: in the counter clear
   change one repair buffer of the register block's run tree drives nothing.
+* The partition's worst VDD drop (0.54% against its 0.6% share, runs SP11 and SPE11) sits at the
+  end of the top row's rail beside a bucket SRAM, where a clock leaf buffer that switches every
+  cycle is fed from one side only, since the strap over the SRAM's halo has no vias to the rails
+  there. No rule of the floorplan keeps leaf buffers off the rails' ends, so a later tree can put
+  more load there; the record of P11, T14 and CE1 gives the reading.

@@ -73,8 +73,18 @@ drop, sustained, worst copy with its own        0.80% (VDD)             0.97% (V
 The 1.2 figures come from SP11, ST14 (ST14S for power and drop) and the own checks on P11 and T14.
 The top has 2,292 more logic cells: its timing ECO's setup round changed 1,862 cells. The
 partition's worst VDD drop rose from 0.38% to 0.54%, at a filler cell in the top row near x = 256
-um, within the 0.6% share; the virus gives the same point and figure after the ECO (SPE11). The
-cause has not been looked into.
+um, within the 0.6% share; the virus gives the same point and figure after the ECO (SPE11).
+
+Its cause, read afterwards from P11's final DEF and from the drop files of SP11 and SPE11: the
+point is the right-hand end of the top row's VDD rail (y = 92.61 um), where the clock tree's leaf
+buffer ``clkbuf_leaf_45_clk`` (BUFx12f) sits beside the clock pin of the bucket SRAM
+``g_bucket_sram[1]``, whose left edge is at x = 259.3 um. The filler cells named by the first
+report share its rail and voltage. The M5 strap at x = 257.34 um over the SRAM's halo carries vias
+down to the rails only below y = 7.3 um, so the rails from 251.9 um to the rows' end at 257.2 um
+are fed from one side only, and the top row has no row above it. The buffer switches every cycle
+whatever the workload, so the sustained workload and the virus give the same 3.78 mV there
+(SPE11W, SPE11). In 1.1 the leaf buffers stood elsewhere; the spares moved the tree's leaves.
+Nothing was changed for it: it stays within the share by 0.06 points.
 
 The counter clear change (CE1)
 ------------------------------
