@@ -32,8 +32,9 @@ power-virus ECO (``eco.odb``, ``eco.def``, ``eco.v`` and the top's ``eco.gds`` i
 ``build/hsr_top_counter_eco`` and ``build/hsr_partition_eco``), which is release 1.2's hand-off.
 ``make handoff HANDOFF_SOURCE=eco`` builds them from both power-virus ECO databases, as release 1.1
 was handed off, and ``HANDOFF_SOURCE=base`` from the levels' own final databases.
-``HANDOFF_OUT`` names another output folder. The figures in these notes are those of release 1.1's
-hand-off, each with its run, until release 1.2's runs replace them. The target reads the level folders and sign-off's
+``HANDOFF_OUT`` names another output folder. The figures in these notes are those of release 1.2's
+hand-off, built by ``make signoff`` in run MS6 (record ``runs/ms6_clean_clone_signoff.rst``), each
+with its run. The target reads the level folders and sign-off's
 outputs and writes nothing into them, so it never starts a level's build.
 
 The target fails when an input is missing. It also fails, after writing every view, when a file
@@ -127,46 +128,48 @@ models sees it directly.
      - FF
      - from
    * - ``clk``, mean arrival at the unit's registers
-     - 471.7
-     - 364.8
-     - 304.2
-     - sign-off ``clocks``, run STE12b
+     - 459.5
+     - 360.7
+     - 305.4
+     - sign-off ``clocks``, run SCE1c
    * - ``reg_clk``, mean arrival at its registers
-     - 456.0
-     - 328.3
-     - 254.6
-     - sign-off ``clocks``, run STE12b
+     - 456.3
+     - 324.5
+     - 249.1
+     - sign-off ``clocks``, run SCE1c
    * - ``clk``, mean arrival inside a partition from its pin
-     - 179.9
-     - 135.8
-     - 111.4
-     - sign-off ``clocks``, run SPE10b
+     - 176.2
+     - 133.0
+     - 109.3
+     - sign-off ``clocks``, run SPE11c
    * - ``clk`` tree path of the unit's model, shortest to longest
-     - 359.6 to 460.7
-     - 281.6 to 358.8
-     - 235.7 to 302.1
-     - hand-off models, ECO layouts
+     - 364.6 to 446.6
+     - 286.7 to 353.8
+     - 242.1 to 300.6
+     - hand-off models, CE1 and PE11
    * - ``reg_clk`` tree path of the unit's model
-     - 441.9 to 456.3
-     - 318.6 to 329.7
-     - 247.0 to 256.2
-     - hand-off models, ECO layouts
+     - 454.5 to 466.5
+     - 325.1 to 333.7
+     - 250.2 to 257.1
+     - hand-off models, CE1 and PE11
    * - ``clk`` tree path of the partition's model
-     - 151.9 to 196.3
-     - 114.1 to 153.4
-     - 91.9 to 129.6
-     - hand-off models, ECO layouts
+     - 152.7 to 197.2
+     - 115.9 to 155.3
+     - 94.8 to 132.2
+     - hand-off models, CE1 and PE11
 
-Tree paths are read at a 20 ps transition on the clock pin. Every figure is that of the ECO
-layouts PE10b and TE12b, which are release 1.1's hand-off (record MS5). Before the ECO the top's
-mean arrival was 473.4 ps at SS (run ST12) and the partition's 179.6 ps (run SP10); the ECO moved
-gated-clock buffers and clock gate copies and changed them by less than 2 ps. Release 1.0's
-hand-off had 478.9 ps at the unit's registers and 196.5 ps inside a partition (runs STE11 and
-SPE9).
+Tree paths are the rising ones, read at a 20 ps transition on the clock pin. Every figure is that
+of the handed-off layouts: the top after the counter clear change (CE1) and the partition after its
+power-virus ECO (PE11), which are release 1.2's hand-off (record MS6). On the base layouts the
+top's mean arrival is 459.0 ps at SS (run ST14c) and the partition's 176.1 ps (run SP11c); the
+ECOs moved gated-clock buffers and clock gate copies and changed them by less than 1 ps, and the
+counter clear change touches no clock net. Release 1.1's hand-off had 471.7 ps at the unit's
+registers and 179.9 ps inside a partition (runs STE12b and SPE10b), release 1.0's 478.9 and 196.5
+ps (runs STE11 and SPE9).
 
 The insertion is above the specification's cap of 300 ps at SS, of which 180 ps inside a partition.
 The port budgets do not depend on it, since they count from the mean arrival, but the chip's tree
-must drive the unit's ``clk`` pin about 470 ps (SS) to 300 ps (FF) ahead of the chip's registers
+must drive the unit's ``clk`` pin about 460 ps (SS) to 305 ps (FF) ahead of the chip's registers
 that exchange data with the unit. The chip's own tree will not scale across corners exactly as the
 unit's does, and the difference comes out of the port budgets below.
 
@@ -243,40 +246,46 @@ Power was computed at TT (0.70 V) from the testbench's activity.
      - drop at the unit's own cells, VDD and VSS
      - from
    * - sustained (``workload``)
-     - 32.1
-     - 276.6
-     - 0.38%, 0.35%
-     - 0.97%, 0.97%
-     - runs SPE10bW, STE12bW
+     - 32.2
+     - 277.7
+     - 0.54%, 0.34%
+     - 0.91%, 0.93%
+     - runs SPE11cW, SCE1cW
    * - sustained, four partitions (``four_partitions``)
      - 35.1
-     - 299.9
-     - 0.38%, 0.36%
-     - 1.06%, 1.06%
-     - runs SPE10bF, STE12bF
+     - 301.1
+     - 0.54%, 0.36%
+     - 0.94%, 0.95%
+     - runs SPE11cF, STE14cF
    * - power virus (``virus``)
-     - 49.0
-     - 410.6
-     - 0.47%, 0.45%
-     - 0.83%, 0.78%
-     - runs SPE10b, STE12b
+     - 49.1
+     - 412.2
+     - 0.54%, 0.48%
+     - 1.00%, 0.97%
+     - runs SPE11c, SCE1c
 
-Every figure is that of the ECO layouts, which are handed off (record MS5, which also gives the
-drop at each partition copy and the figures before the ECO).
+Every figure is that of the handed-off layouts, CE1 and PE11 (record MS6, which also gives the
+drop at each partition copy and the figures before the ECO), except the four-partition workload
+at the top, which ran on the top's power-virus ECO (TE14) before the counter clear change; that
+change rewires 15 spare cells and moves no other cell.
+
+The partition's worst VDD point is the same on every workload: a clock leaf buffer at the end of
+the top row's rail beside a bucket SRAM, which switches every cycle and is fed from one side only
+(record of P11, T14 and CE1).
 
 SRAM power is the specification's fixed figure per macro (3.0 mW for ``fakeram_256x128`` and 2.5 mW
 for ``fakeram7_64x256``, 11 mW a partition), so every power and drop figure is an estimate. The drop
 limit is 3% per rail at 1.25 times the sustained power, which is 2.4% at the sustained power, shared
 as 0.6% inside a partition and 1.8% from the bumps to the unit's cells. Before the IR ECO the virus
-comes within 0.02% of the partition's share on VSS (0.58%, run SPV10; release 1.0's layout
-exceeded it, 0.62%, run SPV9), and the ECO brings it to 0.45%.
+comes within 0.02% of the partition's share on VSS (0.58%, run SPV11c; release 1.0's layout
+exceeded it, 0.62%, run SPV9), and the ECO brings it to 0.48%.
 
 The bumps are 16 um pads on a 50 um grid over the whole outline, 22 columns by 4 rows, with the
 first pad centred at (46.158, 37.455) um. VDD and VSS alternate along both axes, VDD where the sum
 of column and row is even, so each rail has 44 bumps. Each pad lands on the unit's M9 straps, and
 sign-off takes five source points on the straps under each pad (``signoff/hsr_top_bumps.toml``).
-At the sustained power a VDD bump carries about 276.6 mW / 0.70 V / 44 = 9.0 mA, and 13.3 mA under
-the virus.
+At the sustained power a VDD bump carries about 277.7 mW / 0.70 V / 44 = 9.0 mA, and 13.4 mA
+under the virus.
 
 The abstract's supply pins are only the ends of the unit's rails and straps at the die edge (M1, M2
 and M6 to M9), as the layout's DEF gives them. The chip must connect the unit through the bump array
@@ -379,8 +388,9 @@ BIST tests the four SRAMs of every partition at once with March C-.
 #. Set ``mbist_mode`` back to 0 and pulse ``rst_n`` before traffic, since BIST overwrites the
    SRAMs.
 
-BIST with ``test_mode`` also at 1 is the power virus (428 mW). The chip's test program should keep
-``test_mode`` at 0 during BIST until the IR ECO has met the virus's drop.
+BIST with ``test_mode`` also at 1 is the power virus (412.2 mW, run SCE1c). The handed-off layouts
+meet the virus's drop after their IR ECOs; a layout without those ECOs should keep ``test_mode``
+at 0 during BIST.
 
 What the views assume
 ---------------------
@@ -404,6 +414,6 @@ What the views assume
 Open points
 -----------
 
-* Clock insertion exceeds the specification's cap of 300 ps at SS at the unit's registers: 471.7 ps
-  in release 1.1's hand-off (478.9 ps in release 1.0's). Inside a partition 1.1's hand-off meets its
-  180 ps with 179.9 ps (1.0's had 196.5 ps).
+* Clock insertion exceeds the specification's cap of 300 ps at SS at the unit's registers: 459.5 ps
+  in release 1.2's hand-off (run SCE1c; 471.7 ps in release 1.1's, 478.9 ps in release 1.0's).
+  Inside a partition 1.2's hand-off meets its 180 ps with 176.2 ps (SPE11c; 1.1's had 179.9 ps).

@@ -872,3 +872,75 @@ one, gives the paths, the cause and what followed.
      - as PE11, TE14, CE1
      - 32.2 mW; 277.7 mW in all; top's own cells 0.91% VDD
      - `P11, T14, CE1 <p11_t14_ce1_spares_counter_clear.rst>`_
+   * - MS6
+     - both
+     - ``make signoff RELEASE=1`` from a fresh clone of ``094c3ba`` with the locked limits at hand:
+       37 of 38 steps pass; the partition ECO's release run was stopped by the out-of-memory
+       killer beside a CI run, and passed when run again (RSPE11c)
+     - see SP11c to SCE1c
+     - 0
+     - see SP11c to SCE1c
+     - 0
+     - 0
+     - P11 39,978, T14 40,190 (spares and ties included)
+     - 5 h 38 min
+     - `MS6 <ms6_clean_clone_signoff.rst>`_
+   * - SP11c, ST14c
+     - both
+     - whole sign-off of P11 and T14 in MS6, recorded: SIGNOFF PASS, 28 and 29 checks, lock passed
+     - +53.1, +53.3
+     - 0
+     - +3.4, +9.2
+     - 0
+     - 0
+     - 33,846 and 23,524 synthesized
+     - 32.2 and 277.7 mW; clock 176.1 and 459.0 ps mean at SS
+     - `ST14c excerpt <signoff/hsr_top.txt>`_
+   * - SPV11c, SPF11c, STV14c, STF14c
+     - both
+     - power and drop of P11 and T14 on the virus and the four-partition workload
+       (``--only power,ir``) in MS6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as P11, T14
+     - 49.1 and 35.1 mW; 411.8 and 301.0 mW in all
+     - `MS6 <ms6_clean_clone_signoff.rst>`_
+   * - SPE11c, STE14c, SCE1c
+     - both
+     - whole sign-off of PE11, TE14 and CE1 in MS6, recorded: SIGNOFF PASS, 29, 30 and 30 checks,
+       lock passed
+     - +53.1, +31.5, +31.7
+     - 0
+     - +3.5, +5.0, +5.0
+     - 0
+     - 0
+     - as PE11, TE14, CE1
+     - 49.1, 412.2, 412.2 mW (virus)
+     - `SCE1c excerpt <signoff/hsr_top_counter_eco.txt>`_
+   * - SPE11cW, SPE11cF, STE14cW, STE14cF, SCE1cW
+     - both
+     - power and drop on the sustained and four-partition workloads after the ECO, and on the
+       sustained workload after the counter clear change, in MS6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as PE11, TE14, CE1
+     - 32.2 and 35.1 mW; 277.7, 301.1 and 277.7 mW in all
+     - `MS6 <ms6_clean_clone_signoff.rst>`_
+   * - RSPE11c, RSCE1c
+     - both
+     - ``signoff run --release`` on ``hsr_partition_eco`` and ``hsr_top_counter_eco`` in MS6's
+       build, compared with MS6's records: SIGNOFF PASS, 30 and 31 checks, lock passed
+     - +53.1, +31.7
+     - 0
+     - +3.5, +5.0
+     - 0
+     - 0
+     - as PE11, CE1
+     - 49.1 mW, 412.2 mW
+     - `RSCE1c excerpt <signoff/hsr_top_counter_eco_release.txt>`_
