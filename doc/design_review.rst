@@ -32,7 +32,7 @@ during the RTL.
      - The partition announces beats ahead of time and the top pulls them; the pull latency is
        hidden behind the sort and merge, and a port takes its next warp in the cycle after the last
        beat (see E1). Runs 0 and 2 and runs 1 and 3 go to different staging SRAMs.
-     - testbench runs ``latency`` (``FIGURE page_latency_cycles``, at most 34 at the ports) and the
+     - testbench runs ``latency`` (``FIGURE page_latency_cycles``, at most 32 at the ports) and the
        throughput runs
    * - R3
      - Partition scan pins on the outer edge are under the die edge and the partition's

@@ -132,9 +132,9 @@ its bucket is taken for another key (eviction), or on a flush command.
 Latency
 ~~~~~~~
 
-Without contention, the first beat of a warp is valid at a warp port at most 34 cycles after the
+Without contention, the first beat of a warp is valid at a warp port at most 32 cycles after the
 cycle in which the page's 32nd hit was taken at a hit port. This is 24 cycles from the page going
-full in its partition plus 10 cycles from the hit port to the partition's directory. Without
+full in its partition plus 8 cycles from the hit port to the partition's directory. Without
 contention means that the warp ports are ready, that no other traffic is in the unit, and that the
 page's hits reach their partition at no more than two a cycle, the directory's rate, so that none
 waits in the ingress FIFO before the page goes full. The testbench prints the figure as

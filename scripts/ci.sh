@@ -42,10 +42,10 @@ step partition-equivalence make hsr_partition-equiv
 step partition-views make hsr_partition-views
 signoff_step partition-early run signoff/hsr_partition.toml --early build/hsr_partition/placed.def
 
-# TOP
+# TOP THROUGH PLACEMENT
 step top-synthesis make hsr_top-synth
-signoff_step top-early run signoff/hsr_top.toml --early build/hsr_top/synth.v
 step top-place make hsr_top-place
+signoff_step top-early run signoff/hsr_top.toml --early build/hsr_top/placed.def
 
 # FLOORPLAN, SCAN AND RESET CHECKS
 step floorplan-check make hsr_top-check
