@@ -45,11 +45,12 @@ The power-virus setting (``mbist_mode`` and ``test_mode`` both high) is not a mo
 and both of those paths are already timed in ``scan_shift``. The register paths are the same as in
 ``mbist``.
 
-Case analysis stops at the first register. The partition registers all three mode inputs at its
-edge like every other input, and the top registers ``mbist_mode`` before use. The logic behind
-those registers is therefore timed with the mode bits free in every mode, which is pessimistic and
-needs no exception. At the top, ``test_mode`` reaches the clock gates and the reset synchronizers
-directly, so the case analysis does hold there.
+Case analysis stops at the first register. The partition registers ``mbist_mode`` at its edge like
+its data inputs, so the logic behind that register is timed with the mode free in every mode, which
+is pessimistic and needs no exception. ``test_mode`` reaches the partition's clock gates and
+``scan_en`` its scan flip-flops without a register, so their case analysis does hold inside the
+partition. At the top, ``test_mode`` reaches the clock gates and the reset synchronizers directly, and the top
+registers ``mbist_mode`` before use.
 
 Top port budgets
 ----------------

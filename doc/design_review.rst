@@ -112,7 +112,7 @@ during the RTL.
      - serious
      - The ``reg_clk`` flip-flops form one segment of their chain, with a lock-up latch at each
        change of clock, and the clocks are timed as related in ``scan_shift``.
-     - scan shift simulation with the routed clock delays; ``scan_shift`` timing
+     - ``scan_shift`` static timing
    * - S4
      - The BIST-based virus leaves every gated register group off, so the clock buffers around the
        sorter, which the requirements name as a hot spot, never appear in the virus IR map.

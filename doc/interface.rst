@@ -75,13 +75,15 @@ flip-flop and does not depend on ``hit*_valid`` in the same cycle. A source may 
 
 All four ports are equal: any key may arrive on any port. Hits taken from one port keep their order
 for each key. The order in which hits of one key from different ports are placed in pages is free.
-Within one key, pages are filled in the order in which the unit takes the hits, so two warps of
-one key never hold hits of one port out of order: every hit in a warp was taken from its port
-before every hit of the same key and port that is in a later warp.
+Within one key, each port's hits are placed in pages in the order in which that port took them, so
+two warps of one key never hold hits of one port out of order: every hit in a warp was taken from
+its port before every hit of the same key and port that is in a later warp.
 
 Every ``hit*_ready`` is low while ``rst_n`` is low, until every partition has left reset, while a
-flush command is being issued (a few cycles), and while ``mbist_mode`` is high. Otherwise it is low
-only when the unit has no room for the hit.
+flush command is being issued (until every hit taken before it has reached its partition, a few
+cycles without back pressure), and from the second rising edge after the one that samples
+``mbist_mode`` high. Otherwise it is low only when the unit has no room for the hit. A hit port
+whose oldest waiting hit is for a partition without room takes no further hits.
 
 Partition choice
 ~~~~~~~~~~~~~~~~
@@ -105,21 +107,28 @@ beat only. Entries whose mask bit is low are zero.
 
 Beats of one warp stay on one port, in order, and are never interleaved with beats of another warp
 on that port. A warp may have idle cycles between its beats. Which of the two ports carries a warp
-is free. Two warps of one key leave in the order of their pages.
+is free. Two warps of one key leave in the order of their pages: every beat of the earlier warp is
+transferred before the first beat of the later.
 
 While ``warp*_valid`` is high and ``warp*_ready`` is low, every ``warp*`` output holds its value.
-``warp*_valid`` is low while ``rst_n`` is low and while ``mbist_mode`` is high.
+``warp*_valid`` is low while ``rst_n`` is low and from the second rising edge after the one that
+samples ``mbist_mode`` high.
 
 Back pressure on one warp port holds back only the warps already placed on that port and the later
 warps of their partitions. Once the stalled port takes no more beats, the warps of every other
 partition leave on the other port.
 
 A page becomes a warp when it is full (32 hits), when it has been open for the flush timeout, when
-its bucket is taken for another key (eviction), or on a flush command.
+its bucket is taken for another key (eviction), or on a flush command. A page that fills closes its
+bucket, and the key's next hit opens a bucket anew.
 
 * Timeout. With ``FLUSH_TIMEOUT`` = T > 0, a bucket that has been open for T cycles is closed.
-  It closes between T and T + 64 cycles after its first hit reached the directory. T = 0 turns the
-  timeout off.
+  Due buckets close one at a time, in the order in which they opened, and none closes while the
+  partition has no room for a closed page. A bucket closes between T and T + 34 + 4n cycles after
+  its first hit reached the directory, n being the buckets opened before it that are still open (at
+  most ``BUCKETS`` - 1), later by the cycles without room and by up to two cycles for each hit that
+  it takes while due. A hit that reaches the directory before its bucket closes joins the page.
+  T = 0 turns the timeout off.
 * Eviction. A partition holds ``BUCKETS`` open buckets (12). A hit whose key has no open bucket,
   arriving when every bucket is open, closes the bucket that was opened longest ago and opens it for
   the new key.
@@ -144,8 +153,8 @@ Throughput
 ~~~~~~~~~~
 
 With all four hit ports offering a hit every cycle and both warp ports ready, the unit takes four
-hits per cycle while the keys spread over at least four partitions, and delivers them at the same
-rate. The testbench measures this over one window of 8192 cycles, taken after 4096 cycles of
+hits per cycle while the keys spread evenly over at least four partitions, with at most ``BUCKETS``
+keys in use in each, and delivers them at the same rate. The testbench measures this over one window of 8192 cycles, taken after 4096 cycles of
 warm-up, during which the ports offer traffic continuously. It counts hits taken at the hit ports
 and valid entries transferred at the warp ports in the same window, and prints the lower of the two
 rates, rounded to two decimals, as ``FIGURE hits_per_cycle``. The key streams of the throughput runs
@@ -170,8 +179,8 @@ The register port is a four-phase handshake in the ``reg_clk`` domain:
 #. The master lowers ``reg_req``.
 #. The unit lowers ``reg_ack``. The master raises ``reg_req`` again only after ``reg_ack`` is low.
 
-With the core out of reset, ``reg_ack`` rises at most 6 ``reg_clk`` cycles after ``reg_req`` and
-falls at most 6 cycles after ``reg_req`` falls. Accesses are performed one at a time, in order.
+With the core out of reset, ``reg_ack`` is high at most 6 rising edges of ``reg_clk`` after the edge
+that first samples ``reg_req`` high, and low at most 6 after the edge that first samples it low. Accesses are performed one at a time, in order.
 
 The access is given for each revision, ``base`` for the base revision and ``clear`` for the
 counter-clear revision. WC means that a read returns the value and a write of any data clears it.
@@ -257,7 +266,8 @@ Core reset alone (``rst_n`` low, ``reg_rst_n`` high):
   the core performed it just before the reset, ``reg_ack`` may rise while ``rst_n`` is still low;
   otherwise the transfer is performed after the core leaves reset, and may then be performed a
   second time. Its read data is undefined, and its write may or may not be applied. A transfer
-  started while the core is in reset waits and is performed after it.
+  started while the core is in reset waits and is performed after it as any other transfer, its
+  write applied and its read data valid.
 
 Register-port reset alone (``reg_rst_n`` low, ``rst_n`` high):
 
@@ -274,7 +284,8 @@ Memory BIST
 With ``mbist_mode`` high, a cycle with ``mbist_start`` high starts a BIST run in every partition;
 a start while a run is in progress is ignored. ``mbist_done`` falls in the cycle after the start and
 rises when every partition has finished. ``mbist_fail`` is valid while ``mbist_done`` is high, and
-is 1 when any SRAM gave a wrong read. A run takes 2,600 cycles at most.
+is 1 when any SRAM gave a wrong read. A run takes 2,600 cycles at most. ``mbist_done`` and ``mbist_fail`` are 0 from ``rst_n`` until a run
+ends. A start before the tenth rising edge of ``clk`` after ``rst_n`` rises may be ignored.
 
 Each partition runs March C- (``⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)``, with all-zero and
 all-one words) on each of its four SRAMs, all at once, one operation per SRAM per cycle. The two
@@ -283,7 +294,8 @@ every SRAM is accessed in every cycle of the run. With ``test_mode`` also high, 
 open; that pair of settings is the power-virus workload.
 
 The SRAM contents are lost in BIST. ``rst_n`` must be pulsed after ``mbist_mode`` falls and before
-traffic starts. While ``mbist_mode`` is high the hit ports are not ready and the warp ports are idle.
+traffic starts. While ``mbist_mode`` is high the hit ports are not ready and the warp ports are idle,
+from the edges given under Hit ports and Warp ports.
 
 Test
 ----
@@ -300,8 +312,10 @@ Partition ports
 ---------------
 
 ``hsr_partition`` is hardened and placed eight times. Every input is registered at the partition's
-edge and every output comes from a flip-flop, so the top owns all wires between them. All ports are
-in the ``clk`` domain.
+edge and every output comes from a flip-flop, so the top owns all wires between them. The exceptions
+are ``test_mode``, which reaches the clock gates directly, ``scan_en``, which reaches the scan
+flip-flops directly, and ``rst_n``, which goes to the partition's reset stage. All ports are in the
+``clk`` domain.
 
 ======================  =====  ======  ===================================================
 port                    dir    width   use
@@ -341,6 +355,7 @@ In a cycle the partition may receive hits on any of the four lanes, in any combi
 one cycle are taken in lane order (lane 0 first). The partition's ingress FIFO holds 32 hits. The
 top keeps a credit count per partition, 32 after reset, takes one credit for each hit it sends and
 adds back the value of ``ingress_credit``. The top never sends more hits than it holds credits for.
+The top sends no hit until ``reset_done`` is high.
 
 ``config_flush`` travels with the lanes: it applies after every hit that reached the partition in
 an earlier cycle and before every hit of the same or a later cycle. The top sends no hit in the
@@ -362,10 +377,12 @@ for the same port, and never pulls more beats than were announced.
 Reset done
 ~~~~~~~~~~
 
-``reset_done`` is low while ``rst_n`` is low and rises within 8 cycles after ``rst_n`` rises.
+``rst_n`` must be low for at least 16 cycles. ``reset_done`` is low while ``rst_n`` is low and rises
+within 8 cycles after ``rst_n`` rises.
 
 BIST
 ~~~~
 
 ``mbist_start``, ``mbist_done`` and ``mbist_fail`` behave as at the top, for the partition's own
-four SRAMs. ``mbist_done`` is low from the cycle after a start until the run ends.
+four SRAMs. ``mbist_done`` falls at the second rising edge after the one that samples
+``mbist_start`` high and stays low until the run ends.

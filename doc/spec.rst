@@ -94,6 +94,9 @@ The result must equal two lookups made one after the other.
   the bucket opened longest ago and reopens it for the new key with a new page.
 * With no free page, the directory stalls until one returns. Credits then stop and the hit ports
   fill.
+* While the row writer or the page queue has no room, the directory stalls, lookups and timeout
+  closes alike. Under back pressure from the warp ports this is where it stalls, not for a free
+  page.
 
 A page's rows alternate between the two bucket SRAMs by row parity: row ``r`` of page ``P`` is
 word ``4 * P + r / 2`` of SRAM ``r % 2``. A page enters the page queue only when its count of
