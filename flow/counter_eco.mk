@@ -55,11 +55,12 @@ $(counter_layout): private export BUILD_DIR := $(CE)
 $(counter_layout): private export ECO_START := $(TE)/eco.odb
 $(counter_layout): private export PARTITION_LEF := $(ECO_PARTITION_LEF)
 $(counter_layout): private export PARTITION_LIBS := $(eco_partition_libs)
+$(counter_layout): private export METAL_CHANGE := counter
 
 $(CE)/edit.stamp: FORCE | $(TE)/eco.def
 	@mkdir -p $(CE)/logs
-	@$(STAMP) $@ $(TE)/eco.odb $(top_route_flow) flow/hsr_top/counter_eco.tcl flow/hsr_top/counter_route.tcl \
-	  flow/hsr_top/counter_final.tcl scripts/splice_nets.py $(TOP_SDCS) $(TECH_LEF) $(SC_LEFS) \
+	@$(STAMP) $@ $(TE)/eco.odb $(top_route_flow) flow/hsr_top/counter_eco.tcl flow/hsr_top/metal_change.tcl \
+	  flow/hsr_top/metal_route.tcl flow/hsr_top/metal_final.tcl scripts/splice_nets.py $(TOP_SDCS) $(TECH_LEF) $(SC_LEFS) \
 	  $(call cell_libs,SS) $(call cell_libs,FF) $(eco_partition_views) $(PLATFORM_DIR)/setRC.tcl \
 	  $(PLATFORM_DIR)/rcx_patterns.rules --settings "$(TOOL_VERSIONS) $(FLOW_THREADS)"
 
@@ -70,29 +71,34 @@ $(CE)/edited.def: $(CE)/edit.stamp
 
 $(CE)/routed_changes.def: $(CE)/edited.def
 	@echo "counter ECO, route with the rest held: $(CE)/logs/route.log"
-	@$(call pnr,flow/hsr_top/counter_route.tcl,$(CE)/logs/route.log) || { tail -40 $(CE)/logs/route.log; exit 1; }
+	@$(call pnr,flow/hsr_top/metal_route.tcl,$(CE)/logs/route.log) || { tail -40 $(CE)/logs/route.log; exit 1; }
 	@grep "^held\|^after routing" $(CE)/logs/route.log
 
 $(CE)/eco.def: $(CE)/routed_changes.def
 	@python3 scripts/splice_nets.py --into $(CE)/edited.def --take $(CE)/routed_changes.def \
 	  --nets $(CE)/counter_nets.txt --out $(CE)/spliced.def
 	@echo "counter ECO, checks and outputs: $(CE)/logs/final.log"
-	@$(call pnr,flow/hsr_top/counter_final.tcl,$(CE)/logs/final.log) || { tail -40 $(CE)/logs/final.log; exit 1; }
+	@$(call pnr,flow/hsr_top/metal_final.tcl,$(CE)/logs/final.log) || { tail -40 $(CE)/logs/final.log; exit 1; }
 	@cat $(CE)/reports/counter_eco.summary.txt
 
 # As for the power-virus ECO's top
-$(CE)/eco.gds: $(CE)/eco.def $(KLAYOUT_TECH) $(CELL_GDS) $(ECO_PARTITION_GDS) flow/hsr_top/merge_gds.py
+# $(call metal_change_gds,DIR): DIR/eco.gds from DIR/eco.def with the ECO'd partition
+define metal_change_gds
 	@sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(ECO_PARTITION_LEF),<lef-files>$(lef)</lef-files>)#' \
-	  $(KLAYOUT_TECH) > $(CE)/eco.lyt
-	@echo "GDS merge: $(CE)/logs/gds.log"
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hsr_top -rd in_def=$(CE)/eco.def \
-	  -rd in_files="$(CELL_GDS) $(ECO_PARTITION_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(CE)/eco.lyt \
-	  -rd out_file=$(CE)/eco.tmp.gds -rm $(FLOW_HOME)/util/def2stream.py > $(CE)/logs/gds.log 2>&1 \
-	  || { tail -20 $(CE)/logs/gds.log; exit 1; }
-	@! grep -q "ERROR\|WARNING.*\(not found\|Could not\)" $(CE)/logs/gds.log || { grep "ERROR\|WARNING" $(CE)/logs/gds.log | head; exit 1; }
-	@python3 flow/hsr_top/merge_gds.py $(CE)/eco.tmp.gds $(CE)/eco.joined.gds --top hsr_top \
+	  $(KLAYOUT_TECH) > $(1)/eco.lyt
+	@echo "GDS merge: $(1)/logs/gds.log"
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hsr_top -rd in_def=$(1)/eco.def \
+	  -rd in_files="$(CELL_GDS) $(ECO_PARTITION_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(1)/eco.lyt \
+	  -rd out_file=$(1)/eco.tmp.gds -rm $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/gds.log; exit 1; }
+	@! grep -q "ERROR\|WARNING.*\(not found\|Could not\)" $(1)/logs/gds.log || { grep "ERROR\|WARNING" $(1)/logs/gds.log | head; exit 1; }
+	@python3 flow/hsr_top/merge_gds.py $(1)/eco.tmp.gds $(1)/eco.joined.gds --top hsr_top \
 	  --partition-gds $(ECO_PARTITION_GDS) --partition hsr_partition --instances 8 \
-	  $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) >> $(CE)/logs/gds.log 2>&1 || { tail -20 $(CE)/logs/gds.log; exit 1; }
-	@tail -1 $(CE)/logs/gds.log
-	@rm $(CE)/eco.tmp.gds
-	@mv $(CE)/eco.joined.gds $@
+	  $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) >> $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+	@tail -1 $(1)/logs/gds.log
+	@rm $(1)/eco.tmp.gds
+	@mv $(1)/eco.joined.gds $(1)/eco.gds
+endef
+
+$(CE)/eco.gds: $(CE)/eco.def $(KLAYOUT_TECH) $(CELL_GDS) $(ECO_PARTITION_GDS) flow/hsr_top/merge_gds.py
+	$(call metal_change_gds,$(CE))

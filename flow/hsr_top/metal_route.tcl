@@ -3,13 +3,14 @@ source [file dirname [info script]]/setup.tcl
 # Read from the DEF: the held wires are rebuilt as special wires below, which the
 # database written by the edit session does not take.
 read_def $build/edited.def
+set change $::env(METAL_CHANGE)
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # HELD WIRES
 # The router moves wires of other nets to make way, so every net but the changed ones
 # becomes special, its wires and vias turned into special shapes that the router keeps.
-set file [open $build/counter_nets.txt]
+set file [open $build/${change}_nets.txt]
 set changed {}
 foreach name [split [string trim [read $file]] \n] {
   dict set changed $name 1
@@ -68,11 +69,11 @@ puts "held: $held nets, $shapes shapes; to route: [dict size $changed] nets"
 # ROUTE
 global_route
 lassign [split $signal_layers -] bottom_layer top_layer
-file delete $reports/counter_route_drc.rpt
-detailed_route -output_drc $reports/counter_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-set violations [flow_count_violations $reports/counter_route_drc.rpt]
+file delete $reports/${change}_route_drc.rpt
+detailed_route -output_drc $reports/${change}_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+set violations [flow_count_violations $reports/${change}_route_drc.rpt]
 puts "after routing the changed nets: $violations violations"
 if {$violations > 0} {
-  error "$violations routing violations, see $reports/counter_route_drc.rpt"
+  error "$violations routing violations, see $reports/${change}_route_drc.rpt"
 }
 write_def $build/routed_changes.def

@@ -1,7 +1,9 @@
 set analysis_corners {SS FF}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/metal_change.tcl
 
 read_def $build/spliced.def
+set change $::env(METAL_CHANGE)
 set ::clock_tree_built 1
 set scenes [flow_read_modes $modes $analysis_corners]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -11,7 +13,7 @@ set block [ord::get_db_block]
 # FROZEN BASE
 # Every cell of the start, spares, ties, taps and fill included, keeps its master, place
 # and orientation, and none is added.
-set file [open $build/counter_cells_before.txt]
+set file [open $build/${change}_cells_before.txt]
 set before {}
 foreach line [split [string trim [read $file]] \n] {
   dict set before [lindex $line 0] [lrange $line 1 end]
@@ -37,12 +39,12 @@ puts "cells: [llength [$block getInsts]], each as in the start"
 
 # CHECKS
 check_placement -verbose
-flow_check_supply $reports/counter_eco_supply.rpt
-file delete $reports/counter_eco_drc.rpt
-drt::check_drc -output_file $reports/counter_eco_drc.rpt
-set violations [flow_count_violations $reports/counter_eco_drc.rpt]
+flow_check_supply $reports/${change}_eco_supply.rpt
+file delete $reports/${change}_eco_drc.rpt
+drt::check_drc -output_file $reports/${change}_eco_drc.rpt
+set violations [flow_count_violations $reports/${change}_eco_drc.rpt]
 if {$violations > 0} {
-  error "$violations routing violations, see $reports/counter_eco_drc.rpt"
+  error "$violations routing violations, see $reports/${change}_eco_drc.rpt"
 }
 
 # OUTPUTS
@@ -53,19 +55,19 @@ write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $base.v.tm
 
 # TIMING AFTER
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-flow_report_scenes $scenes $reports/counter_eco
+flow_report_scenes $scenes $reports/${change}_eco
 
 # CHANGED PATHS
-# Setup at SS and hold at FF at each counter's registers, before (from the edit session)
-# and after, and the wire of the routed nets against what they had
-set file [open $build/counter_timing_before.txt]
+# Setup at SS and hold at FF at the registers that the change feeds, before (from the edit
+# session) and after, and the wire of the routed nets against what they had
+set file [open $build/${change}_timing_before.txt]
 set before [split [string trim [read $file]] \n]
 close $file
-set paths [open $reports/counter_eco_paths.rpt w]
-set summary [open $reports/counter_eco_changes_timing.rpt w]
+set paths [open $reports/${change}_eco_paths.rpt w]
+set summary [open $reports/${change}_eco_changes_timing.rpt w]
 foreach line $before {
-  lassign $line name setup_before hold_before
-  set pins [get_pins -of_objects [get_cells u_register_block.${name}_count*] -filter "name == D"]
+  lassign $line name setup_before hold_before pattern
+  set pins [metal_register_pins $pattern]
   set after {}
   foreach {scene delay} {SS max FF min} {
     utl::teeStringBegin
@@ -75,16 +77,15 @@ foreach line $before {
     # one path for each path group; the worst of them counts
     set slacks [lmap {match value} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack} $text] {set value}]
     if {[llength $slacks] == 0} {
-      error "no slack to the $name counter at $scene"
+      error "no slack to $name at $scene"
     }
-    set slack [tcl::mathfunc::min {*}$slacks]
-    lappend after $slack
+    lappend after [tcl::mathfunc::min {*}$slacks]
   }
-  puts $summary [format "%s counter: setup at SS %.1f ps before, %.1f ps after; hold at FF %.1f ps before, %.1f ps after" \
+  puts $summary [format "%s: setup at SS %.1f ps before, %.1f ps after; hold at FF %.1f ps before, %.1f ps after" \
     $name $setup_before [lindex $after 0] $hold_before [lindex $after 1]]
 }
 close $paths
-set file [open $build/counter_nets.txt]
+set file [open $build/${change}_nets.txt]
 set wire_after 0
 foreach name [split [string trim [read $file]] \n] {
   set wire [[$block findNet $name] getWire]
@@ -93,14 +94,14 @@ foreach name [split [string trim [read $file]] \n] {
   }
 }
 close $file
-set file [open $build/counter_wire_before.txt]
+set file [open $build/${change}_wire_before.txt]
 set wire_before [string trim [read $file]]
 close $file
 set dbu [$block getDbUnitsPerMicron]
 puts $summary [format "changed nets' wire: %.1f um before, %.1f um after, %.1f um added" $wire_before \
   [expr {$wire_after / double($dbu)}] [expr {$wire_after / double($dbu) - $wire_before}]]
 close $summary
-puts [exec cat $reports/counter_eco_changes_timing.rpt]
+puts [exec cat $reports/${change}_eco_changes_timing.rpt]
 
 set misses {}
 foreach scene $scenes {
