@@ -262,6 +262,7 @@ include flow/signoff.mk
 include flow/handoff.mk
 include flow/counter_eco.mk
 include flow/counter_bench.mk
+include flow/bist_eco.mk
 
 # LANDING CHECKS
 .PHONY: ci

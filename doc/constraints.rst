@@ -49,8 +49,11 @@ Case analysis stops at the first register. The partition registers ``mbist_mode`
 its data inputs, so the logic behind that register is timed with the mode free in every mode, which
 is pessimistic and needs no exception. ``test_mode`` reaches the partition's clock gates and
 ``scan_en`` its scan flip-flops without a register, so their case analysis does hold inside the
-partition. At the top, ``test_mode`` reaches the clock gates and the reset synchronizers directly, and the top
-registers ``mbist_mode`` before use.
+partition. At the top, ``test_mode`` reaches the clock gates and the reset synchronizers directly.
+The top registers ``mbist_mode`` once for the hit and warp ports and the partitions' copies, and the
+BIST control takes the pin itself, since it judges a start with ``mbist_mode`` sampled at the start's
+own edge, so the case analysis holds on the control's start logic (in the base and counter-clear
+revisions the control too read the register).
 
 Top port budgets
 ----------------

@@ -6,10 +6,12 @@ registers. It is written so that a testbench can be built from it alone. Cycle n
 edges of the named clock. A transfer happens on a rising edge at which both ``valid`` and
 ``ready`` are high.
 
-The top exists in two revisions, which differ only in the two counter registers. In the base
-revision (releases 1.0 and 1.1, and the base layout of release 1.2) the counters are read-only. The
-counter-clear revision, from which release 1.2 is handed off, is a metal-only change to that layout
-in which a write clears a counter.
+The top exists in three revisions. In the base revision (releases 1.0 and 1.1, and the base layout
+of release 1.2) the counters are read-only. The counter-clear revision, from which release 1.2 is
+handed off, is a metal-only change to that layout in which a write clears a counter. The BIST-start
+revision, from which the hand-off is built, is a metal-only change to the counter-clear
+revision that judges a BIST start against ``mbist_mode`` as sampled with it (see Memory BIST).
+What this note says of the counter-clear revision's registers holds for the BIST-start revision too.
 
 Hit and warp formats
 --------------------
@@ -154,12 +156,13 @@ Throughput
 
 With all four hit ports offering a hit every cycle and both warp ports ready, the unit takes four
 hits per cycle while the keys spread evenly over at least four partitions, with at most ``BUCKETS``
-keys in use in each, and delivers them at the same rate. The testbench measures this over one window of 8192 cycles, taken after 4096 cycles of
-warm-up, during which the ports offer traffic continuously. It counts hits taken at the hit ports
-and valid entries transferred at the warp ports in the same window, and prints the lower of the two
-rates, rounded to two decimals, as ``FIGURE hits_per_cycle``. The key streams of the throughput runs
-are periodic with 8192 a multiple of their period, so that the partially filled pages at the two
-ends of the window are alike and the granularity of warps does not move the figure.
+keys in use in each, and delivers them at the same rate. The testbench measures this over one window
+of 8192 cycles, taken after 4096 cycles of warm-up, during which the ports offer traffic
+continuously. It counts hits taken at the hit ports and valid entries transferred at the warp ports
+in the same window, and prints the lower of the two rates, rounded to two decimals, as ``FIGURE
+hits_per_cycle``. The key streams of the throughput runs are periodic with 8192 a multiple of their
+period, so that the partially filled pages at the two ends of the window are alike and the
+granularity of warps does not move the figure.
 
 A single partition takes at most two hits per cycle, the directory's rate, and slightly less
 because a hit that opens a page holds back a hit of another key behind it. With two hit ports each
@@ -180,7 +183,8 @@ The register port is a four-phase handshake in the ``reg_clk`` domain:
 #. The unit lowers ``reg_ack``. The master raises ``reg_req`` again only after ``reg_ack`` is low.
 
 With the core out of reset, ``reg_ack`` is high at most 6 rising edges of ``reg_clk`` after the edge
-that first samples ``reg_req`` high, and low at most 6 after the edge that first samples it low. Accesses are performed one at a time, in order.
+that first samples ``reg_req`` high, and low at most 6 after the edge that first samples it low.
+Accesses are performed one at a time, in order.
 
 The access is given for each revision, ``base`` for the base revision and ``clear`` for the
 counter-clear revision. WC means that a read returns the value and a write of any data clears it.
@@ -281,11 +285,17 @@ Both together: the unit starts as from power-up once both have been low for thei
 Memory BIST
 -----------
 
-With ``mbist_mode`` high, a cycle with ``mbist_start`` high starts a BIST run in every partition;
-a start while a run is in progress is ignored. ``mbist_done`` falls in the cycle after the start and
-rises when every partition has finished. ``mbist_fail`` is valid while ``mbist_done`` is high, and
-is 1 when any SRAM gave a wrong read. A run takes 2,600 cycles at most. ``mbist_done`` and ``mbist_fail`` are 0 from ``rst_n`` until a run
+With ``mbist_mode`` high, a cycle with ``mbist_start`` high starts a BIST run in every partition; a
+start while a run is in progress is ignored. Both pins are judged at the same edge, so a start in
+the cycle in which ``mbist_mode`` rises runs, and one in the cycle in which it falls is ignored.
+``mbist_done`` falls in the cycle after the start and rises when every partition has finished.
+``mbist_fail`` is valid while ``mbist_done`` is high, and is 1 when any SRAM gave a wrong read. A
+run takes 2,600 cycles at most. ``mbist_done`` and ``mbist_fail`` are 0 from ``rst_n`` until a run
 ends. A start before the tenth rising edge of ``clk`` after ``rst_n`` rises may be ignored.
+
+In the base and counter-clear revisions the top judges the start against ``mbist_mode`` of the
+cycle before. There a start in the cycle in which ``mbist_mode`` falls leaves ``mbist_done`` low,
+and every later start ignored, until ``rst_n``; a start in the cycle in which it rises is ignored.
 
 Each partition runs March C- (``⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)``, with all-zero and
 all-one words) on each of its four SRAMs, all at once, one operation per SRAM per cycle. The two

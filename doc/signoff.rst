@@ -31,19 +31,25 @@ Running
    the sustained workload and on four partitions, beside the counter clear change on the top
    ECO's database (``hsr_top-counter-eco``),
 #. the counter clear change's whole sign-off (``signoff/hsr_top_counter_eco.toml``), alone, then
-   its power and drop on the sustained workload, for the hand-off's drop maps,
+   its power and drop on the sustained workload, beside the BIST start change on the counter clear
+   change's database (``hsr_top-bist-eco``),
+#. the BIST start change's whole sign-off (``signoff/hsr_top_bist_eco.toml``), alone, then its
+   power and drop on the sustained workload, for the hand-off's drop maps,
 #. the own checks on the base layouts (``own-checks``), the drop of all three workloads and flat
    timing on the ECO layouts (``own-ir-eco``, ``own-flat-timing-eco``), and the drop maps
    (``ir-maps``, in ``build/ir_maps/``), then the drop and flat timing on the counter clear
    change (``own-ir-counter``, ``own-flat-timing-counter``) and its patched bench on the patched
-   RTL (``counter-eco-bench``),
+   RTL (``counter-eco-bench``), then the same on the BIST start change (``own-ir-bist``,
+   ``own-flat-timing-bist``, ``bist-eco-bench``) with its new run on the RTL before the change,
+   where it must fail (``bist-eco-bench-before``),
 #. the own checks' self-test (``own-checks-selftest``), the floorplan check (``hsr_top-check``),
    the scan shift checks on the final netlists of both levels, both ECO layouts and the counter
    clear change (``scan-check-partition-final``, ``scan-check-top-final``,
-   ``scan-check-partition-eco``, ``scan-check-top-eco``, ``scan-check-top-counter-eco``), the
-   locked bench on the changed netlist (``counter-eco-locked-bench-netlist``) and the reset X
-   check (``xcheck``),
-#. the hand-off views of the counter clear change's top and the partition's ECO (``handoff``, in
+   ``scan-check-partition-eco``, ``scan-check-top-eco``, ``scan-check-top-counter-eco``,
+   ``scan-check-top-bist-eco``), the locked bench on the counter clear change's netlist
+   (``counter-eco-locked-bench-netlist``), the BIST start change's bench on its netlist
+   (``bist-eco-bench-netlist``) and the reset X check (``xcheck``),
+#. the hand-off views of the BIST start change's top and the partition's ECO (``handoff``, in
    ``build/handoff/``).
 
 Steps within one item run side by side. A whole sign-off of the top takes most of the machine's

@@ -1,14 +1,21 @@
 # HAND-OFF
-# Views of both levels for chip integration. They are built from the top after the counter
-# clear change and the partition's power-virus ECO (HANDOFF_SOURCE=counter, the default), from
-# both power-virus ECO databases (HANDOFF_SOURCE=eco), or from the levels' own final databases
-# (HANDOFF_SOURCE=base). Each source folder must hold STEM.odb, STEM.def and STEM.v, and the
+# Views of both levels for chip integration. They are built from the top after the BIST start
+# change and the partition's power-virus ECO (HANDOFF_SOURCE=bist, the default), from the top
+# after the counter clear change (HANDOFF_SOURCE=counter), from both power-virus ECO databases
+# (HANDOFF_SOURCE=eco), or from the levels' own final databases (HANDOFF_SOURCE=base). Each source folder must hold STEM.odb, STEM.def and STEM.v, and the
 # top's also STEM.gds, the unit's merged layout, with STEM eco or final.
-HANDOFF_SOURCE ?= counter
+HANDOFF_SOURCE ?= bist
 HANDOFF_OUT ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_OUT).work
 
-ifeq ($(HANDOFF_SOURCE),counter)
+ifeq ($(HANDOFF_SOURCE),bist)
+HANDOFF_PARTITION ?= build/hsr_partition_eco
+HANDOFF_TOP ?= build/hsr_top_bist_eco
+HANDOFF_STEM ?= eco
+handoff_ir_runs := hsr_top_bist_eco_workload hsr_top_bist_eco hsr_partition_eco_workload hsr_partition_eco
+handoff_run_hsr_partition := hsr_partition_eco
+handoff_run_hsr_top := hsr_top_bist_eco
+else ifeq ($(HANDOFF_SOURCE),counter)
 HANDOFF_PARTITION ?= build/hsr_partition_eco
 HANDOFF_TOP ?= build/hsr_top_counter_eco
 HANDOFF_STEM ?= eco
@@ -30,7 +37,7 @@ handoff_ir_runs := hsr_top hsr_top_virus hsr_partition hsr_partition_virus
 handoff_run_hsr_partition := hsr_partition
 handoff_run_hsr_top := hsr_top
 else
-$(error HANDOFF_SOURCE must be counter, eco or base)
+$(error HANDOFF_SOURCE must be bist, counter, eco or base)
 endif
 
 # Sources are named by full path, so that make never takes them for a level's own targets
@@ -156,7 +163,7 @@ $(HANDOFF_OUT)/hsr_top.v: $(handoff_top)/$(HANDOFF_STEM).v
 	@$(call handoff_source,hsr_top.v,copy of $(HANDOFF_TOP)/$(HANDOFF_STEM).v$(comma) with its scan chains$(comma) without taps and fill)
 
 # PARASITICS
-# Sign-off's files serve when its run of the source (hsr_partition_eco and hsr_top_counter_eco
+# Sign-off's files serve when its run of the source (hsr_partition_eco and hsr_top_bist_eco
 # for the default sources) read the same DEF. Otherwise the router extracts the
 # final database itself, without sign-off's via resistances, and the manifest says so.
 # $(call handoff_spef,LEVEL,SOURCE,SOURCE_NAME)

@@ -89,6 +89,10 @@ scan-check-top-eco:
 scan-check-top-counter-eco:
 	$(call scan_top_netlist,$(CE)/eco.v,$(PE)/eco.v,$(S)/counter/top)
 
+.PHONY: scan-check-top-bist-eco
+scan-check-top-bist-eco:
+	$(call scan_top_netlist,$(BE)/eco.v,$(PE)/eco.v,$(S)/bist/top)
+
 # SCAN SELF-TEST
 # Each case puts one planned fault into a copy of the placed partition. The simulation
 # must run to its end and the check must fail on exactly the chains and kinds the case

@@ -103,6 +103,20 @@ own-flat-timing-counter:
 	  $(call flat_level,hsr_top_counter_eco,$(CE)/eco.def,top),$(TOP_SDC_DIR),constraints,$(O)/flat_counter,,$(PE)/hsr_partition.lef) \
 	  > $(O)/flat_timing_counter.log 2>&1; status=$$?; cat $(O)/flat_timing_counter.log; exit $$status
 
+# The same on the BIST start change's top, the one that is handed off
+.PHONY: own-ir-bist own-flat-timing-bist
+own-ir-bist:
+	@mkdir -p $(O)
+	@$(call check_ir,$(SIGNOFF_OUT)/hsr_partition_eco/ir,$(SIGNOFF_OUT)/hsr_top_bist_eco/ir,$(BE)/eco.def,\
+	  $(PE)/hsr_partition.lef,--partition-layout $(PE)/eco.def --top-layout $(BE)/eco.def --workload virus-after-bist-start) \
+	  > $(O)/ir_bist.log 2>&1; status=$$?; cat $(O)/ir_bist.log; exit $$status
+
+own-flat-timing-bist:
+	@mkdir -p $(O)
+	@$(call check_flat_timing,$(call flat_level,hsr_partition_eco,$(PE)/eco.def,partition) \
+	  $(call flat_level,hsr_top_bist_eco,$(BE)/eco.def,top),$(TOP_SDC_DIR),constraints,$(O)/flat_bist,,$(PE)/hsr_partition.lef) \
+	  > $(O)/flat_timing_bist.log 2>&1; status=$$?; cat $(O)/flat_timing_bist.log; exit $$status
+
 # ALL OWN CHECKS
 # Every check runs on what exists, and a missing input fails its items.
 own-checks:
@@ -169,13 +183,13 @@ own-checks-selftest:
 	echo "own checks self-test: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# Builds both levels to GDS, runs sign-off on each level, each power-virus ECO and the counter
-# clear change, then every own check, and writes the hand-off views of the changed top and the
-# partition's ECO. A step that fails does not stop the ones after it. A sign-off run counts as passed
+# Builds both levels to GDS, runs sign-off on each level, each power-virus ECO and the two
+# metal-only changes of the top (counter clear, then BIST start), then every own check, and
+# writes the hand-off views of the last changed top and the partition's ECO. A step that fails does not stop the ones after it. A sign-off run counts as passed
 # only on SIGNOFF PASS, since OPEN leaves items pending. Steps on one line run side by side;
 # a whole sign-off of the top needs most of the machine's memory and runs alone.
 # RELEASE=1 adds the release runs (signoff run --release) of the partition's power-virus ECO and
-# of the counter clear change, which compare their figures with the records that this run has
+# of the BIST start change, which compare their figures with the records that this run has
 # just written into runs/signoff.csv; they add about 45 minutes.
 RELEASE ?= 0
 signoff:
@@ -204,17 +218,17 @@ signoff:
 	    --report $(SIGNOFF_OUT)/hsr_partition_$$1/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_$$1.toml \
 	  && signoff run $(SIGNOFF_CONFIGS)/hsr_top_$$1.toml --only power,ir --out $(SIGNOFF_OUT)/hsr_top_$$1; \
 	}; \
-	counter_eco_verdict() { \
-	  python3 scripts/macro_power_config.py --config signoff/hsr_top_counter_eco.toml \
-	    --report $(SIGNOFF_OUT)/hsr_partition_eco/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_counter_eco.toml \
-	  && verdict $(SIGNOFF_CONFIGS)/hsr_top_counter_eco.toml counter-eco-signoff; \
+	change_verdict() { \
+	  python3 scripts/macro_power_config.py --config signoff/hsr_top_$$1_eco.toml \
+	    --report $(SIGNOFF_OUT)/hsr_partition_eco/report.json --out $(SIGNOFF_CONFIGS)/hsr_top_$$1_eco.toml \
+	  && verdict $(SIGNOFF_CONFIGS)/hsr_top_$$1_eco.toml $$1-eco-signoff; \
 	}; \
-	counter_eco_workload() { \
-	  python3 scripts/macro_power_config.py --config signoff/hsr_top_counter_eco.toml --workload workload \
+	change_workload() { \
+	  python3 scripts/macro_power_config.py --config signoff/hsr_top_$$1_eco.toml --workload workload \
 	    --report $(SIGNOFF_OUT)/hsr_partition_eco_workload/report.json \
-	    --out $(SIGNOFF_CONFIGS)/hsr_top_counter_eco_workload.toml \
-	  && signoff run $(SIGNOFF_CONFIGS)/hsr_top_counter_eco_workload.toml --only power,ir \
-	    --out $(SIGNOFF_OUT)/hsr_top_counter_eco_workload; \
+	    --out $(SIGNOFF_CONFIGS)/hsr_top_$$1_eco_workload.toml \
+	  && signoff run $(SIGNOFF_CONFIGS)/hsr_top_$$1_eco_workload.toml --only power,ir \
+	    --out $(SIGNOFF_OUT)/hsr_top_$$1_eco_workload; \
 	}; \
 	release() { \
 	  signoff run "$$1" --release --out $(SIGNOFF_OUT)/release_$$(basename $$1 .toml); \
@@ -251,10 +265,13 @@ signoff:
 	step top-eco-signoff top_eco_verdict; \
 	step top-eco-sustained top_eco_workload workload workload & step top-eco-four top_eco_workload four_partitions four & \
 	step counter-eco $(MAKE) --no-print-directory hsr_top-counter-eco & wait; \
-	step counter-eco-signoff counter_eco_verdict; \
-	step counter-eco-sustained counter_eco_workload & \
+	step counter-eco-signoff change_verdict counter; \
+	step counter-eco-sustained change_workload counter & \
+	step bist-eco $(MAKE) --no-print-directory hsr_top-bist-eco & wait; \
+	step bist-eco-signoff change_verdict bist; \
+	step bist-eco-sustained change_workload bist & \
 	$(if $(filter 1,$(RELEASE)),step partition-eco-release release signoff/hsr_partition_eco.toml partition-eco-release &) wait; \
-	$(if $(filter 1,$(RELEASE)),step counter-eco-release release $(SIGNOFF_CONFIGS)/hsr_top_counter_eco.toml counter-eco-release;) \
+	$(if $(filter 1,$(RELEASE)),step bist-eco-release release $(SIGNOFF_CONFIGS)/hsr_top_bist_eco.toml bist-eco-release;) \
 	step own-ir-eco $(MAKE) --no-print-directory own-ir-eco & \
 	step own-flat-timing-eco $(MAKE) --no-print-directory own-flat-timing-eco & \
 	step own-checks $(MAKE) --no-print-directory own-checks & \
@@ -262,15 +279,22 @@ signoff:
 	step own-ir-counter $(MAKE) --no-print-directory own-ir-counter & \
 	step own-flat-timing-counter $(MAKE) --no-print-directory own-flat-timing-counter & \
 	step counter-eco-bench $(MAKE) --no-print-directory counter-eco-bench & wait; \
+	step own-ir-bist $(MAKE) --no-print-directory own-ir-bist & \
+	step own-flat-timing-bist $(MAKE) --no-print-directory own-flat-timing-bist & \
+	step bist-eco-bench $(MAKE) --no-print-directory bist-eco-bench & \
+	step bist-eco-bench-before $(MAKE) --no-print-directory bist-eco-bench-before & wait; \
 	step own-checks-selftest $(MAKE) --no-print-directory own-checks-selftest; \
 	step floorplan-check $(MAKE) --no-print-directory hsr_top-check; \
 	step scan-partition $(MAKE) --no-print-directory scan-check-partition-final & \
 	step scan-partition-eco $(MAKE) --no-print-directory scan-check-partition-eco & wait; \
 	step scan-top $(MAKE) --no-print-directory scan-check-top-final & \
 	step scan-top-eco $(MAKE) --no-print-directory scan-check-top-eco & wait; \
-	step scan-top-counter-eco $(MAKE) --no-print-directory scan-check-top-counter-eco; \
+	step scan-top-counter-eco $(MAKE) --no-print-directory scan-check-top-counter-eco & \
+	step scan-top-bist-eco $(MAKE) --no-print-directory scan-check-top-bist-eco & wait; \
 	step counter-eco-locked-bench $(MAKE) --no-print-directory counter-eco-locked-bench-netlist \
 	  TOP_NETLIST=$(CE)/eco.v PARTITION_NETLIST=$(PE)/eco.v; \
+	step bist-eco-netlist-bench $(MAKE) --no-print-directory bist-eco-bench-netlist \
+	  TOP_NETLIST=$(BE)/eco.v PARTITION_NETLIST=$(PE)/eco.v; \
 	step reset-xcheck $(MAKE) --no-print-directory xcheck; \
 	step handoff $(MAKE) --no-print-directory handoff; \
 	passed=$$(grep -l '^passed' $(O)/signoff/*.status | wc -l); \
@@ -284,12 +308,12 @@ signoff:
 # IR MAPS
 # Drop maps of both rails of each level, from sign-off's IR output of the sustained workload
 # and of the virus, before the ECO (hsr_top, hsr_top_virus and the partition's) and after it
-# (hsr_top_eco_workload, hsr_top_eco and the partition's), and of the counter clear change
-# (hsr_top_counter_eco_workload, hsr_top_counter_eco). Red marks the level's share at the
+# (hsr_top_eco_workload, hsr_top_eco and the partition's), and of the two metal-only changes
+# (hsr_top_counter_eco and hsr_top_bist_eco, each with its _workload run). Red marks the level's share at the
 # workload's power.
 IR_MAPS ?= build/ir_maps
-IR_MAP_RUNS ?= hsr_top hsr_top_virus hsr_partition hsr_partition_virus hsr_top_counter_eco hsr_top_counter_eco_workload \
-  hsr_top_eco_workload hsr_top_eco hsr_partition_eco_workload hsr_partition_eco
+IR_MAP_RUNS ?= hsr_top hsr_top_virus hsr_partition hsr_partition_virus hsr_top_bist_eco hsr_top_bist_eco_workload \
+  hsr_top_counter_eco hsr_top_counter_eco_workload hsr_top_eco_workload hsr_top_eco hsr_partition_eco_workload hsr_partition_eco
 
 .PHONY: ir-maps
 ir-maps:

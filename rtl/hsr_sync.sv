@@ -6,7 +6,7 @@ module hsr_sync (
   output logic q
 );
 
-  logic sync_stage1;  // metastable stage, keep off the scan chain
+  logic sync_stage1;  // metastable stage, never ends a scan segment
   logic sync_stage2;
 
   always_ff @(posedge clk) begin

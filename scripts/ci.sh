@@ -61,6 +61,10 @@ step counter-bench make counter-eco-bench
 step counter-locked-bench make counter-eco-locked-bench
 step counter-bench-selftest make counter-eco-bench-selftest
 
+# BIST START CHANGE
+step bist-bench make bist-eco-bench
+step bist-bench-before make bist-eco-bench-before
+
 # OWN SIGN-OFF AND HAND-OFF CHECKS ON THEIR BAD INPUTS
 step own-checks-selftest make own-checks-selftest
 step handoff-selftest make handoff-selftest

@@ -1,3 +1,10 @@
+# TIMER NOTES
+# After the BIST start change the partitions' mbist_mode and mbist_start pins carry one sample
+# of the mbist_mode pin, each through the same number of registers, and the timer notes that a
+# timing model cannot know that they switch as one (STA-3792). Each pin's arcs are timed on their
+# own, as for scan_en and test_mode, so the note is silenced.
+suppress_message STA 3792
+
 # NETLIST QUERIES
 proc eco_um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -321,3 +328,31 @@ proc metal_register_pins {pattern} {
   return $pins
 }
 
+# Follows a net back through buffers and inverters. Returns the first other driver's instance
+# and the count of inversions, a register's QN output counting as one, or NULL and the count
+# for a port.
+proc eco_trace {net} {
+  set inversions 0
+  while 1 {
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      return [list NULL $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[eco_is_register $inst]} {
+      if {[[$driver getMTerm] getName] eq "QN"} {
+        incr inversions
+      }
+      return [list $inst $inversions]
+    }
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[lindex [eco_inputs $inst] 0] getNet]
+    } elseif {[regexp {^INV} $master]} {
+      incr inversions
+      set net [[lindex [eco_inputs $inst] 0] getNet]
+    } else {
+      return [list $inst $inversions]
+    }
+  }
+}
