@@ -84,7 +84,6 @@
       "+test=registers",
       "+test=resets",
       "+test=mbist",
-      "+test=mbist_mode_edges",
       "+test=virus",
       "+test=random"
     ]

@@ -94,7 +94,7 @@ BE_BENCH_PATCHES := eco/counter_clear/tb.patch eco/bist_start/tb.patch eco/count
 BE_BENCH_SOURCES := $(BE_SRC)/model/hsr_model.sv $(BE_SRC)/tb/hsr_tb.sv
 BE_RTL_MODELS := $(patsubst rtl/%,$(BE_SRC)/rtl/%,$(sort $(wildcard rtl/models/*.v)))
 BIST_BENCH_TESTS ?= $(call design_tests,designs/hsr_top_bist_eco.json)
-BIST_EDGE_TEST := mbist_mode_edges
+BIST_EDGE_TEST := mbist
 BIST_EDGE_ERROR := ^BENCH ERROR: cycle [0-9]*: \(a start with mbist_mode \(falling\|rising\)\|BIST not done\)
 
 $(BE_SRC)/bench.stamp: FORCE
@@ -116,8 +116,9 @@ bist-eco-bench: $(BE_SRC)/rtl.done $(BE_SRC)/bench.done
 	  > $(BE_BENCH_DIR)/patched/files.f
 	@$(call counter_runs,$(BE_BENCH_DIR)/patched,$(BE_BENCH_DIR)/patched/files.f,$(BIST_BENCH_TESTS),,bist-eco-bench)
 
-# THE NEW RUN BEFORE THE CHANGE
-# On the counter clear change's RTL the run must fail on both cases, and on nothing else.
+# THE CHANGED RUN BEFORE THE CHANGE
+# The mbist run ends with both cases of a start at a change of mbist_mode. On the counter
+# clear change's RTL it must fail on both, and on nothing else.
 bist-eco-bench-before: $(CE_SRC)/rtl.done $(BE_SRC)/bench.done
 	@rm -rf $(BE_BENCH_DIR)/before && mkdir -p $(BE_BENCH_DIR)/before
 	@printf '%s\n' $(abspath $(COUNTER_RTL) $(CE_RTL_MODELS) $(COUNTER_CELL_MODELS) $(BE_BENCH_SOURCES)) \
@@ -130,7 +131,7 @@ bist-eco-bench-before: $(CE_SRC)/rtl.done $(BE_SRC)/bench.done
 	! grep '^BENCH ERROR' $$log | grep -v '$(BIST_EDGE_ERROR)' | grep -q . || { echo "FAIL: other checks failed"; exit 1; }; \
 	grep -q 'mbist_mode falling' $$log && grep -q 'mbist_mode rising' $$log \
 	  || { echo "FAIL: the run did not fail on both cases"; exit 1; }; \
-	echo "bist-eco-bench-before: $(BIST_EDGE_TEST) fails on both cases before the change, as planned"
+	echo "bist-eco-bench-before: $(BIST_EDGE_TEST) fails on both cases before the change, and on nothing else, as planned"
 
 # RUNS ON NETLISTS
 # Four-state from X, with the kit's cell models as the scan check prepares them

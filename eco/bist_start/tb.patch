@@ -1,14 +1,13 @@
 --- a/tb/hsr_tb.sv
 +++ b/tb/hsr_tb.sv
-@@ -1449,6 +1449,59 @@
-     finish_traffic();
+@@ -1425,6 +1425,58 @@
+     if (mbist_fail) fail("BIST reports a failure");
    endtask
  
 +  // A start sampled in the cycle that mbist_mode falls is no start, and one sampled in the
 +  // cycle that it rises runs.
-+  task automatic test_mbist_mode_edges();
++  task automatic mbist_mode_edges();
 +    int waited;
-+    power_up();
 +    mbist_mode = 1'b1;
 +    clocks(4);
 +    run_bist("");
@@ -57,14 +56,14 @@
 +    finish_traffic();
 +  endtask
 +
+   task automatic test_mbist();
+     power_up();
+     random_traffic();
+@@ -1447,6 +1499,7 @@
+     random_traffic();
+     clocks(600);
+     finish_traffic();
++    mbist_mode_edges();
+   endtask
+ 
    task automatic test_virus();
-     test_mode = 1'b1;
-     mbist_mode = 1'b1;
-@@ -1620,6 +1673,7 @@
-       end
-       "resets": test_resets();
-       "mbist": test_mbist();
-+      "mbist_mode_edges": test_mbist_mode_edges();
-       "virus": test_virus();
-       "random": test_random();
-       "counter_clear": test_counter_clear();
