@@ -105,11 +105,17 @@ own-flat-timing-counter:
 
 # The same on the BIST start change's top, the one that is handed off
 .PHONY: own-ir-bist own-flat-timing-bist
+# $(call own_ir_bist,RUN_SUFFIX,WORKLOAD)
+own_ir_bist = $(call check_ir,$(SIGNOFF_OUT)/hsr_partition_eco$(1)/ir,$(SIGNOFF_OUT)/hsr_top_bist_eco$(1)/ir,$(BE)/eco.def,\
+  $(PE)/hsr_partition.lef,--partition-layout $(PE)/eco.def --top-layout $(BE)/eco.def --workload $(2))
+
 own-ir-bist:
 	@mkdir -p $(O)
-	@$(call check_ir,$(SIGNOFF_OUT)/hsr_partition_eco/ir,$(SIGNOFF_OUT)/hsr_top_bist_eco/ir,$(BE)/eco.def,\
-	  $(PE)/hsr_partition.lef,--partition-layout $(PE)/eco.def --top-layout $(BE)/eco.def --workload virus-after-bist-start) \
-	  > $(O)/ir_bist.log 2>&1; status=$$?; cat $(O)/ir_bist.log; exit $$status
+	@status=0; \
+	$(call own_ir_bist,,virus-after-bist-start) > $(O)/ir_bist.log 2>&1 || status=1; cat $(O)/ir_bist.log; \
+	$(call own_ir_bist,_workload,sustained-after-bist-start) > $(O)/ir_bist_sustained.log 2>&1 || status=1; \
+	cat $(O)/ir_bist_sustained.log; \
+	exit $$status
 
 own-flat-timing-bist:
 	@mkdir -p $(O)
