@@ -27,14 +27,16 @@ file                                      contents
 ``ir_maps/*.png``                         drop maps of both rails and levels, sustained and virus
 ========================================  ==========================================================
 
-The views are built by default from the top after the counter clear change and the partition's
+The views are built by default from the top after the BIST start change and the partition's
 power-virus ECO (``eco.odb``, ``eco.def``, ``eco.v`` and the top's ``eco.gds`` in
-``build/hsr_top_counter_eco`` and ``build/hsr_partition_eco``), which is release 1.2's hand-off.
-``make handoff HANDOFF_SOURCE=eco`` builds them from both power-virus ECO databases, as release 1.1
-was handed off, and ``HANDOFF_SOURCE=base`` from the levels' own final databases.
-``HANDOFF_OUT`` names another output folder. The figures in these notes are those of release 1.2's
-hand-off, built by ``make signoff`` in run MS6 (record ``runs/ms6_clean_clone_signoff.rst``), each
-with its run. The target reads the level folders and sign-off's
+``build/hsr_top_bist_eco`` and ``build/hsr_partition_eco``). ``make handoff HANDOFF_SOURCE=counter``
+builds release 1.2's hand-off from the top after the counter clear change, ``HANDOFF_SOURCE=eco``
+builds from both power-virus ECO databases, as release 1.1 was handed off, and
+``HANDOFF_SOURCE=base`` from the levels' own final databases. ``HANDOFF_OUT`` names another output
+folder. The figures in these notes are those of the BIST start change's hand-off (layout BE1, record
+``runs/be1_bist_start_change.rst``) where its runs give them, and otherwise those of release 1.2's,
+built by ``make signoff`` in run MS6 (record ``runs/ms6_clean_clone_signoff.rst``), on layouts that
+the change left in place; each names its run. The target reads the level folders and sign-off's
 outputs and writes nothing into them, so it never starts a level's build.
 
 The target fails when an input is missing. It also fails, after writing every view, when a file
@@ -128,42 +130,42 @@ models sees it directly.
      - FF
      - from
    * - ``clk``, mean arrival at the unit's registers
-     - 459.5
-     - 360.7
+     - 459.6
+     - 360.8
      - 305.4
-     - sign-off ``clocks``, run SCE1c
+     - sign-off ``clocks``, run SBE1
    * - ``reg_clk``, mean arrival at its registers
      - 456.3
      - 324.5
      - 249.1
-     - sign-off ``clocks``, run SCE1c
+     - sign-off ``clocks``, run SBE1
    * - ``clk``, mean arrival inside a partition from its pin
      - 176.2
      - 133.0
      - 109.3
-     - sign-off ``clocks``, run SPE11c
+     - sign-off ``clocks``, runs SPE11c and SPE11d
    * - ``clk`` tree path of the unit's model, shortest to longest
      - 364.6 to 446.6
      - 286.7 to 353.8
      - 242.1 to 300.6
-     - hand-off models, CE1 and PE11
+     - hand-off models, BE1 and PE11
    * - ``reg_clk`` tree path of the unit's model
      - 454.5 to 466.5
      - 325.1 to 333.7
      - 250.2 to 257.1
-     - hand-off models, CE1 and PE11
+     - hand-off models, BE1 and PE11
    * - ``clk`` tree path of the partition's model
      - 152.7 to 197.2
      - 115.9 to 155.3
      - 94.8 to 132.2
-     - hand-off models, CE1 and PE11
+     - hand-off models, BE1 and PE11
 
 Tree paths are the rising ones, read at a 20 ps transition on the clock pin. Every figure is that
-of the handed-off layouts: the top after the counter clear change (CE1) and the partition after its
-power-virus ECO (PE11), which are release 1.2's hand-off (record MS6). On the base layouts the
-top's mean arrival is 459.0 ps at SS (run ST14c) and the partition's 176.1 ps (run SP11c); the
-ECOs moved gated-clock buffers and clock gate copies and changed them by less than 1 ps, and the
-counter clear change touches no clock net. Release 1.1's hand-off had 471.7 ps at the unit's
+of the handed-off layouts: the top after the BIST start change (BE1) and the partition after its
+power-virus ECO (PE11). On the base layouts the top's mean arrival is 459.0 ps at SS (run ST14c)
+and the partition's 176.1 ps (run SP11c); the ECOs moved gated-clock buffers and clock gate copies
+and changed them by less than 1 ps, and neither metal-only change touches a clock net (release
+1.2's hand-off, CE1, had 459.5 ps, run SCE1c). Release 1.1's hand-off had 471.7 ps at the unit's
 registers and 179.9 ps inside a partition (runs STE12b and SPE10b), release 1.0's 478.9 and 196.5
 ps (runs STE11 and SPE9).
 
@@ -250,7 +252,7 @@ Power was computed at TT (0.70 V) from the testbench's activity.
      - 277.7
      - 0.54%, 0.34%
      - 0.91%, 0.93%
-     - runs SPE11cW, SCE1cW
+     - runs SPE11dW, SBE1W
    * - sustained, four partitions (``four_partitions``)
      - 35.1
      - 301.1
@@ -262,12 +264,12 @@ Power was computed at TT (0.70 V) from the testbench's activity.
      - 412.2
      - 0.54%, 0.48%
      - 1.00%, 0.97%
-     - runs SPE11c, SCE1c
+     - runs SPE11d, SBE1
 
-Every figure is that of the handed-off layouts, CE1 and PE11 (record MS6, which also gives the
-drop at each partition copy and the figures before the ECO), except the four-partition workload
-at the top, which ran on the top's power-virus ECO (TE14) before the counter clear change; that
-change rewires 15 spare cells and moves no other cell.
+Every figure is that of the handed-off layouts, BE1 and PE11, except the four-partition workload
+at the top, which ran on the top's power-virus ECO (TE14) before both metal-only changes; those
+rewire 15 spare cells and four nets and move no other cell. Record MS6 gives the drop at each
+partition copy and the figures before the ECO.
 
 The partition's worst VDD point is the same on every workload: a clock leaf buffer at the end of
 the top row's rail beside a bucket SRAM, which switches every cycle and is fed from one side only
@@ -381,14 +383,17 @@ BIST tests the four SRAMs of every partition at once with March C-.
 
 #. Set ``mbist_mode`` to 1 with ``scan_en`` and ``test_mode`` at 0, and ``clk`` at 1.0 GHz. The
    hit ports go not ready and the warp ports idle.
-#. Raise ``mbist_start`` for one cycle. ``mbist_done`` falls in the next cycle.
+#. Raise ``mbist_start`` for one cycle, in the cycle in which ``mbist_mode`` rises or later.
+   ``mbist_done`` falls in the next cycle. Release 1.2's hand-off, and the layouts before it, need
+   the start at least one cycle after ``mbist_mode`` rises, and no start in the cycle in which it
+   falls (the interface note, section Memory BIST).
 #. Wait for ``mbist_done`` to rise, at most 2,600 cycles later.
 #. Read ``mbist_fail`` while ``mbist_done`` is high. A 1 means that some SRAM gave a wrong read.
    Both bits can also be read through the register port, as bits 16 and 17 of ``STATUS``.
 #. Set ``mbist_mode`` back to 0 and pulse ``rst_n`` before traffic, since BIST overwrites the
    SRAMs.
 
-BIST with ``test_mode`` also at 1 is the power virus (412.2 mW, run SCE1c). The handed-off layouts
+BIST with ``test_mode`` also at 1 is the power virus (412.2 mW, run SBE1). The handed-off layouts
 meet the virus's drop after their IR ECOs; a layout without those ECOs should keep ``test_mode``
 at 0 during BIST.
 
@@ -414,6 +419,7 @@ What the views assume
 Open points
 -----------
 
-* Clock insertion exceeds the specification's cap of 300 ps at SS at the unit's registers: 459.5 ps
-  in release 1.2's hand-off (run SCE1c; 471.7 ps in release 1.1's, 478.9 ps in release 1.0's).
-  Inside a partition 1.2's hand-off meets its 180 ps with 176.2 ps (SPE11c; 1.1's had 179.9 ps).
+* Clock insertion exceeds the specification's cap of 300 ps at SS at the unit's registers: 459.6 ps
+  in the hand-off (run SBE1; 459.5 ps in release 1.2's, 471.7 ps in release 1.1's, 478.9 ps in
+  release 1.0's). Inside a partition the hand-off meets its 180 ps with 176.2 ps (SPE11c and
+  SPE11d; 1.1's had 179.9 ps).

@@ -387,6 +387,14 @@ These were found by reasoning, by a probe or by a test's author, and no check fa
   spare flop's clock net also clocks other registers would fail on a leaf that clocks only spares.
 * A metal-only change leaves base cells that lose their loads in place: in the counter clear
   change one repair buffer of the register block's run tree drives nothing.
+* The BIST start change's new paths from the ``mbist_mode`` pin into the BIST control are held by
+  case analysis in every mode of sign-off. Only the change's own timing session times them, with
+  the case analysis lifted in ``mbist`` and the router's extraction (+104.4 ps setup at SS and
+  +63.6 ps hold at FF, record BE1).
+* Hits taken at the edge that samples ``mbist_mode`` high and at the next one, which the interface
+  note allows, reach the partitions after BIST has taken their SRAMs, so they cannot leave until
+  the ``rst_n`` pulse that must follow BIST clears them. No testbench run offers hits at that
+  moment, and no check covers it.
 * The partition's worst VDD drop (0.54% against its 0.6% share, runs SP11 and SPE11) sits at the
   end of the top row's rail beside a bucket SRAM, where a clock leaf buffer that switches every
   cycle is fed from one side only, since the strap over the SRAM's halo has no vias to the rails

@@ -522,6 +522,26 @@ The change has its own sign-off configuration, ``hsr_top_counter_eco``. It compa
 the power-virus ECO's (base layers, pins and outline) and proves equivalence with the patched RTL
 resynthesized.
 
+BIST start
+~~~~~~~~~~
+
+A second metal-only change, made on the counter clear change's database, has the BIST control judge
+a start against ``mbist_mode`` as sampled at the start's own edge (the Waverly-HSR interface note,
+section Memory BIST). That is the sample which travels beside the start to every partition, where
+the start is judged again, so a start runs in every partition or in none. In RTL terms the
+control's mode input is the pin instead of the spine control's centre register, kept as a second
+patch on the copy of the RTL. In the netlist the control's inputs that read the register move to
+the pin's net behind its port buffer, and the start bit to the partitions, which read an AND2 of
+the register and the run term shared with the column mode registers, moves to the AND2 that forms
+the register's next state from the pin and the same run term. No cell is added, removed, moved or
+resized, and no spare is needed. The registered mode keeps gating the hit ports, the warp arbiter
+and the warp skid buffers, which the partitions do not judge again.
+
+The change has its own sign-off configuration, ``hsr_top_bist_eco``, which compares the layout with
+the counter clear change's and proves equivalence with the RTL with both patches resynthesized.
+The pin's new paths are held by case analysis in every mode, so the change's own timing session
+times them in ``mbist`` with the case analysis lifted.
+
 Test
 ----
 
@@ -589,9 +609,10 @@ partition 180 ps behind it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``489f95c``, the last change to ``rtl/``, on which both levels pass
-their gate-level runs from every start (runs SP3 and ST3). From then on an RTL change needs a
-reason from a report, a review or a failing test, and a change to the architecture gets the same
-review as the plan. The counter clear of release 1.2 is kept as a patch to a copy of the RTL
-(section Spare cells and metal-only changes). The testbench's coverage, at least 90% of lines and
-of branches, is part of the landing checks from the freeze on; no line or branch is excluded.
+The RTL is frozen at commit ``489f95c``, on which both levels pass their gate-level runs from every
+start (runs SP3 and ST3). Later commits to ``rtl/`` change one comment and no logic. From then on an
+RTL change needs a reason from a report, a review or a failing test, and a change to the
+architecture gets the same review as the plan. The counter clear of release 1.2 and the BIST start
+change are kept as patches to a copy of the RTL (section Spare cells and metal-only changes). The
+testbench's coverage, at least 90% of lines and of branches, is part of the landing checks from the
+freeze on; no line or branch is excluded.

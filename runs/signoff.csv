@@ -60,6 +60,27 @@ hsr_top,setup_slack_ns,0.05329
 hsr_top,synth_cells,23524
 hsr_top,timed_endpoints,58464
 hsr_top,wire_length_um,751618
+hsr_top_bist_eco,bench_four_partitions_end_ns,12441
+hsr_top_bist_eco,bench_four_partitions_start_ns,4249
+hsr_top_bist_eco,bench_hits_per_cycle,4
+hsr_top_bist_eco,bench_page_latency_cycles,28
+hsr_top_bist_eco,bench_virus_end_ns,2657
+hsr_top_bist_eco,bench_virus_start_ns,87
+hsr_top_bist_eco,bench_workload_end_ns,12352
+hsr_top_bist_eco,bench_workload_start_ns,4160
+hsr_top_bist_eco,cell_area_um2,6139.54
+hsr_top_bist_eco,core_area_um2,256918
+hsr_top_bist_eco,die_area_um2,256918
+hsr_top_bist_eco,excepted_endpoints,10262
+hsr_top_bist_eco,exceptions,15
+hsr_top_bist_eco,hold_slack_ns,0.004978
+hsr_top_bist_eco,max_delays_ns,1
+hsr_top_bist_eco,period_ns,1
+hsr_top_bist_eco,power_mw,412.249
+hsr_top_bist_eco,setup_slack_ns,0.030309
+hsr_top_bist_eco,synth_cells,23363
+hsr_top_bist_eco,timed_endpoints,58463
+hsr_top_bist_eco,wire_length_um,752935
 hsr_top_counter_eco,bench_four_partitions_end_ns,12441
 hsr_top_counter_eco,bench_four_partitions_start_ns,4249
 hsr_top_counter_eco,bench_hits_per_cycle,4
