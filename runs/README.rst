@@ -944,3 +944,77 @@ one, gives the paths, the cause and what followed.
      - as PE11, CE1
      - 49.1 mW, 412.2 mW
      - `RSCE1c excerpt <signoff/hsr_top_counter_eco_release.txt>`_
+   * - SPV11d, STV14d
+     - both
+     - power and drop of P11 and T14 on the virus (``--only power,ir``) in this machine's rebuild
+       of release 1.2's database, for the ECOs' hot spots
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as P11, T14
+     - 49.1 and 411.8 mW, as in MS6
+     - `BE1 <be1_bist_start_change.rst>`_
+   * - SP11d, SPE11d, SPE11dW
+     - partition
+     - whole sign-off of P11 and PE11 in the rebuild, recorded, and PE11's power and drop on the
+       sustained workload: SIGNOFF PASS, 28 and 29 checks, lock passed; every recorded figure
+       equal to MS6's
+     - +53.1, +53.1
+     - 0
+     - +3.4, +3.5
+     - 0
+     - 0
+     - as P11, PE11
+     - 32.2 and 49.1 mW; 32.2 mW sustained
+     - `BE1 <be1_bist_start_change.rst>`_
+   * - BE1
+     - top
+     - BIST start change on CE1: 3 pins of the BIST control moved to nets of the base netlist, 4
+       nets routed with the rest held, 67.8 um of wire added, every cell of CE1 in place, no spare
+     - +40.1
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - as CE1
+     - mode pin's paths, lifted case analysis: +104.4 ps setup, +63.6 ps hold
+     - `BE1 <be1_bist_start_change.rst>`_
+   * - SBE1
+     - top
+     - whole sign-off of BE1 (``hsr_top_bist_eco``), recorded: SIGNOFF PASS, 30 checks, lock,
+       equivalence with the RTL with both patches resynthesized, frozen (0 changes) and levels
+       passed
+     - +30.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 23,363 synthesized (patched RTL)
+     - 412.2 mW (virus); clock 459.6 ps mean at SS
+     - `SBE1 excerpt <signoff/hsr_top_bist_eco.txt>`_
+   * - SBE1W
+     - top
+     - power and drop of BE1 on the sustained workload (``--only power,ir``) with SPE11dW's
+       partition power
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as BE1
+     - 277.7 mW in all; top's own cells 0.91% VDD, 0.93% VSS
+     - `BE1 <be1_bist_start_change.rst>`_
+   * - RSBE1
+     - top
+     - ``signoff run --release`` on ``hsr_top_bist_eco`` in the same build, compared with SBE1's
+       records: SIGNOFF PASS, 31 checks, lock passed
+     - +30.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - as BE1
+     - 412.2 mW (virus)
+     - `RSBE1 excerpt <signoff/hsr_top_bist_eco_release.txt>`_
