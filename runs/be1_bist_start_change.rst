@@ -187,9 +187,9 @@ spare flops clocked               298                 298
 ================================  ==================  ==================
 
 The hand-off (``make handoff``) is built from BE1 and PE11: 31 files, with sign-off's parasitics of
-SBE1 and SPE11d and the drop maps of SBE1, SBE1W, SPE11d and SPE11dW. Its models' rising clock tree paths at a 20 ps
-transition equal, to the tenth of a picosecond, the figures that the integration notes gave for
-release 1.2's hand-off (section Clocks).
+SBE1 and SPE11d and the drop maps of SBE1, SBE1W, SPE11d and SPE11dW. Its models' rising clock tree
+paths at a 20 ps transition equal, to the tenth of a picosecond, the figures that the integration
+notes gave for release 1.2's hand-off (section Clocks).
 
 Comment mends
 -------------
