@@ -1018,3 +1018,16 @@ one, gives the paths, the cause and what followed.
      - as BE1
      - 412.2 mW (virus)
      - `RSBE1 excerpt <signoff/hsr_top_bist_eco_release.txt>`_
+   * - RST14d, RSTE14d, RSCE1d
+     - top
+     - ``signoff run --release`` on ``hsr_top``, ``hsr_top_eco`` and ``hsr_top_counter_eco`` in the
+       rebuild, compared with MS6's records: SIGNOFF PASS, 30, 31 and 31 checks, lock passed,
+       record 23 of 23 each
+     - +53.3, +31.5, +31.7
+     - 0
+     - +9.2, +5.0, +5.0
+     - 0
+     - 0
+     - as T14, TE14, CE1
+     - 277.7, 412.2, 412.2 mW
+     - `BE1 <be1_bist_start_change.rst>`_

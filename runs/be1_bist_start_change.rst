@@ -48,13 +48,20 @@ SPE11d, ``hsr_partition_eco``         **SIGNOFF PASS**, 29 checks, ``--record``:
                                       ``runs/signoff.csv`` equal to MS6's
 SP11d, ``hsr_partition``              **SIGNOFF PASS**, 28 checks, ``--record``: every figure
                                       equal to MS6's
+RST14d, ``hsr_top``                   ``--release``: **SIGNOFF PASS**, 30 checks, record 23 of 23;
+                                      setup +53.3 ps, hold +9.2 ps, clock 459.0 ps, 277.7 mW
+RSTE14d, ``hsr_top_eco``              ``--release``: **SIGNOFF PASS**, 31 checks, record 23 of 23;
+                                      setup +31.5 ps, hold +5.0 ps, clock 459.5 ps, 412.2 mW
+RSCE1d, ``hsr_top_counter_eco``       ``--release``: **SIGNOFF PASS**, 31 checks, record 23 of 23;
+                                      setup +31.7 ps, hold +5.0 ps, clock 459.5 ps, 412.2 mW
 ====================================  ==========================================================
 
 CE1 was built with the shared metal-only sessions (``flow/hsr_top/metal_change.tcl``,
 ``metal_route.tcl`` and ``metal_final.tcl``), which now serve both changes; the counter clear
 change's results did not move. The partition's runs read the constraint file whose comment was
-mended (below). The top's whole sign-offs of T14, TE14 and CE1 were not run again on this machine;
-their records from MS6 stand for layouts that came out equal.
+mended (below). The top's three configurations were signed off again with ``--release``, which
+compares every recorded figure with MS6's; each run took 33 to 36 minutes alone, after BE1's runs.
+The lock was compared in every run.
 
 The change
 ----------
@@ -160,11 +167,11 @@ wire length                        752,867 um          752,935 um
 =================================  ==================  ==================
 
 The worst setup path of SBE1 is the port path from ``hit3_data[20]`` to its entry of the hit
-ingress, 1.4 ps less than SCE1c's worst. The ``mbist_mode`` pin and its port buffer sit beside the
-hit ports at the centre of the north edge, and the rerouted pin net runs from there to the BIST
-control in the spine, along the hit bus. We take the coupling of that route to be the cause; SCE1c's
-worst path was not read in this build, since its run was not repeated here. The mutant survivors
-are the six that ``doc/signoff.rst`` explains for the top.
+ingress. It is CE1's worst path too: the release run of CE1 in this build (RSCE1d) gives it +31.7
+ps, so the change took 1.4 ps from it. The pin's net was routed again from its port buffer, at the
+centre of the north edge beside the hit ports, to the BIST control in the spine; which of the
+changed wires moves the hit path was not read. The mutant survivors are the six that
+``doc/signoff.rst`` explains for the top.
 
 The own IR check passes 20 of 20 items on SBE1's virus drop with SPE11d's: the worst copy with the
 partition's own is 1.19% on VDD (``u_partition_7``), 1.48% at 1.25 times the power, as after the
@@ -206,8 +213,7 @@ Not run
 
 * ``make signoff`` as one command, which now includes the change, has not run since release 1.2;
   the change's steps ran one by one in this build, as listed above.
-* The top's whole sign-offs of T14, TE14 and CE1, the four-partition runs, the base levels'
-  sustained runs, the partition ECO's and the counter clear change's release runs, the flat timing
-  of the base and ECO layouts and the drop maps were not repeated on this machine. Their records
-  in MS6 stand for layouts whose figures came out equal.
+* The four-partition runs, the base levels' sustained runs, the partition ECO's release run, the
+  flat timing of the base and ECO layouts and the drop maps were not repeated on this machine.
+  Their records in MS6 stand for layouts whose figures came out equal.
 * Sign-off's DRC drew its usual sample of windows on BE1; no further seed was run.
